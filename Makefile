@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SETTINGS = NUM_CORES=$(NUM_CORES) SRC_FIFO_DEPTH=$(SRC_FIFO_DEPTH)
 
-.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts route final signoff check-withdrawn picture clean-flow model scan-sim xsim
+.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt route final signoff check-clocks check-clocks-fault check-withdrawn picture clean-flow model scan-sim xsim
 
 all: place
 
@@ -127,9 +127,9 @@ xsim:
 early: place
 	signoff run signoff/evb.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-# RTL checks of sign-off: lock, design, bench and mutants
+# RTL checks of sign-off: lock, design, bench, mutants and coverage
 function:
-	signoff run signoff/evb.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/function
+	signoff run signoff/evb.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/function
 
 # the continuous-integration run
 ci: function check-withdrawn place check-floorplan early
@@ -142,8 +142,52 @@ picture: place
 	        klayout -zz -r flow/picture.py -rd boxes_file=$(BUILD)/evb_placed_boxes.txt \
 	            -rd png_file=build/evb_placed.png -rd width=1000 >> $(BUILD)/picture.log 2>&1'
 
-cts route final signoff:
-	@echo "$@: not part of this flow yet" >&2; exit 1
+# Clock tree with the early macro and divider taps, then setup and hold repair on the built tree
+cts: place
+	@$(STAMP) $(STAMPS)/cts.sha256 $(RESULTS)/4_cts.odb "$(SETTINGS)" \
+	    $(STAMPS)/place.sha256 flow/config.mk $(SDC_FILES) flow/cts_post.tcl flow/clock_taps.tcl flow/clock_arrival.tcl -- \
+	    $(ORFS) do-4_1_cts do-4_cts
+
+# Global routing with repair and antenna diodes; judged for overflow and timing before detailed routing
+grt: cts
+	@$(STAMP) $(STAMPS)/grt.sha256 $(RESULTS)/5_1_grt.odb "$(SETTINGS)" \
+	    $(STAMPS)/cts.sha256 flow/config.mk flow/fastroute.tcl flow/grt_pre.tcl flow/report_grt.tcl -- \
+	    sh -c '$(ORFS) do-5_1_grt && \
+	        grep -E "overflow|GRT-0096|^(tns|wns|worst slack)|Failing" $(LOGS)/5_1_grt.log | tee $(REPORTS)/grt_summary.txt'
+
+route: grt
+	@$(STAMP) $(STAMPS)/route.sha256 $(RESULTS)/5_route.odb "$(SETTINGS)" \
+	    $(STAMPS)/grt.sha256 flow/config.mk flow/fill_cells.tcl -- \
+	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, netlist, SPEF and the merged GDS
+final: route
+	@$(STAMP) $(STAMPS)/final.sha256 $(RESULTS)/6_final.gds "$(SETTINGS)" \
+	    $(STAMPS)/route.sha256 flow/config.mk -- \
+	    $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# clock insertion delay and skew at both corners, against the clock plan
+CLOCK_REPORT_ODB ?= $(RESULTS)/6_final.odb
+check-clocks:
+	@for corner in slow fast; do \
+	    EVB_ODB=$(CLOCK_REPORT_ODB) EVB_SDC=constraints/evb_func.sdc EVB_CORNER=$$corner \
+	        openroad -exit -no_splash -threads $(NUM_CORES) flow/report_clocks.tcl > $(REPORTS)/clocks_$$corner.txt 2>&1; \
+	    status=$$?; grep -v "^\[" $(REPORTS)/clocks_$$corner.txt; test $$status -eq 0 || exit 1; \
+	done
+
+# The same report must fail on the placed block, which has no tree and no early taps.
+check-clocks-fault: place
+	@if $(MAKE) --no-print-directory check-clocks CLOCK_REPORT_ODB=$(RESULTS)/3_place.odb > $(BUILD)/clocks_fault.log 2>&1; then \
+	    echo "check-clocks: the placed block without a tree passed"; exit 1; fi
+	@grep -m3 "FAIL" $(BUILD)/clocks_fault.log | sed 's/^/check-clocks: placed block: /'
+
+# the whole sign-off on the final database, then the project's own checks
+signoff: final
+	-signoff run signoff/evb.toml -j $(NUM_CORES) --out build/signoff/whole 2>&1 | tee build/signoff-whole.log
+	-$(MAKE) --no-print-directory check-clocks check-clocks-fault
+	-$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(RESULTS)/6_final.odb
+	-$(MAKE) --no-print-directory xsim
+	@grep -E "^SIGNOFF (PASS|FAIL)" build/signoff-whole.log || { echo "signoff: no verdict found"; exit 1; }
 
 # A design that names the withdrawn 1024x64 shape must fail synthesis; the real design must pass.
 WITHDRAWN_SHAPE := RM_IHPSG13_1P_1024x64_c2_bm_bist

@@ -635,6 +635,32 @@ eight chains, each inside one clock domain: two on ``link_clk`` and six on
 are ``sg13g2_slgcp_1`` behind ``evb_clock_gate``, with ``scan_en`` on their
 test enable.
 
+Clock tree
+----------
+
+The tree is built by OpenROAD's clock tree synthesis from the placed block,
+with at most eight sinks on a leaf (the kit's fanout limit) and
+``sg13g2_buf_16`` repeaters every 100 um. Two things are then changed by
+script, because the stock tree balances every sink to one insertion delay:
+
+* Each macro gets its own ``sg13g2_buf_8`` next to its clock pin. It is fed
+  from the buffer of the ungated ``core_clk`` tree within 600 um whose
+  arrival, plus about 0.2 ns for the new buffer, comes nearest 0.7 ns before
+  the mean arrival at the ``core_clk`` registers. This covers the long hold
+  of the SRAM inputs and gives the read data 0.7 ns more.
+* The divider register is moved up the tree in the same way, by the time that
+  ``reg_clk`` spends in the divider, the clock mux and its own tree, so that
+  the register block's flops see their edge at the ``core_clk`` mean. The
+  mux's ``scan_mode`` input is moved to match, for the shift mode.
+
+The SDC is then read again with the tree built, so that the port budgets
+count from the new mean arrival, and setup and hold are repaired.
+``flow/report_clocks.tcl`` reports the insertion delay and skew of every
+clock over all its registers at the slow and fast corners, since sign-off's
+clock figures cover only the registers on port paths. The plan is a skew of
+at most 0.4 ns within each clock at the slow corner and a macro lead of
+0.7 +- 0.25 ns.
+
 Track stage
 -----------
 

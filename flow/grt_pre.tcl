@@ -1,0 +1,13 @@
+# Setup repair by sizing only, ahead of global routing. The hold buffers and their legalization at
+# the clock tree stage stretched some nets, and resizing adds no cell, so the placement moves little.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+report_wns
+report_tns
+repair_timing -setup -sequence "sizeup,swap" -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -max_iterations 1500 -match_cell_footprint
+detailed_placement
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
