@@ -193,6 +193,26 @@ sends two words in consecutive cycles at the source rate, so this costs
 nothing in steady traffic, and the saturation run still sustains 1000 writes
 per 1000 cycles. The link, splice and orphan queues are counted the same way.
 
+The ready bits come from the steering beside the banks, and the packers sit in
+the north band, so the buffer grant does not go back to the ports in the
+cycle it is made. The arbiter keeps a one-hot copy of the stage register's
+port, and a port pops its word when it sees its bit there, one cycle after
+the grant. In that cycle the round already leaves the port out, so the word
+still at the head of its queue is never granted twice. A straggler word is
+popped in the cycle of its grant as before, because the straggler path has
+no stage register. If a link reset cuts the fragment between the grant and
+the pop, the cut has already emptied the queue, so the pop is dropped and the
+port goes on to send its cancel.
+
+The stage register holds the word's port, descriptor, beats and flags, but
+not its 64 data bits. The steering takes those in the write cycle from the
+staged port, where the word is still at the head of the queue. The data
+select then hangs on the one-hot register and no longer on the round, whose
+ready bits arrive late. For example, port 2's word granted in cycle n has its
+fields in the stage register in cycle n+1. In that cycle the steering reads
+its data from port 2 and port 2 pops it, and port 2 can be granted again in
+cycle n+2.
+
 When the fourth word of a page is not the fragment's last, the next page is
 taken with it and the full page's link entry is written then, so that no word
 needs two link writes.
@@ -469,6 +489,13 @@ number) and these flops:
 Every change of descriptor state goes through L4, the append port or the
 release sequencer, and these never write one field in the same cycle.
 
+The append port picks its descriptor with ``ap_select``, a one-hot copy of
+``ap_desc`` that the write steering registers together with it. Each
+descriptor's fields go through an AND-OR tree to the page-count add and the
+answer, and no decoder of ``ap_desc`` has to reach all 64 descriptors first.
+The append still reads and writes a descriptor in the same cycle, so two
+appends to one event in consecutive cycles see each other's update.
+
 Order list and frontier
 -----------------------
 
@@ -584,10 +611,11 @@ next ``tlast``, so a payload beat is never read as a header.
 The packer reads one beat a cycle, builds words, puts the port number into
 word 0, and sends the event number to the arbiter once beat 1 is in. Its words
 wait in a queue of two words until the route is known. A port asks for the
-next fragment's route once the previous fragment's last word has left, and a
-port that was told to retry is left out of the header round for three
-cycles. A fragment cut by a link reset is
-finished by the port: on the buffer route with a cancel, which frees the
+next fragment's route once the previous fragment's last word has left. On the
+buffer route that word leaves one cycle after its grant, and the port then
+asks at once, so on both routes the request comes two cycles after the last
+word's grant. A port that was told to retry is left out of the header round
+for three cycles. A fragment cut by a link reset is finished by the port: on the buffer route with a cancel, which frees the
 pages written so far and lowers the descriptor's count, and on the straggler
 route with a truncation word.
 
@@ -758,7 +786,8 @@ transfer happens in a cycle where valid and ready are both high.
      - arbiter to buffer
      - ``wr_valid``, ``wr_port[2:0]``, ``wr_desc[5:0]``, ``wr_data[63:0]``,
        ``wr_beats[1:0]`` (valid beats less one), ``wr_first``, ``wr_last``,
-       ``wr_cancel``, from the arbiter's stage register; the buffer gives
+       ``wr_cancel``, from the arbiter's stage register, and ``wr_data``
+       from the staged port's queue head in the same cycle; the buffer gives
        ``wr_port_ready[7:0]``, a port's next word can be granted this cycle
        and reach the buffer in the next
    * - straggler word
@@ -773,7 +802,8 @@ transfer happens in a cycle where valid and ready are both high.
        (buffer: the path is held)
    * - append
      - buffer to lookup
-     - ``ap_valid``, ``ap_desc[5:0]``, ``ap_port[2:0]``, ``ap_first[8:0]``,
+     - ``ap_valid``, ``ap_desc[5:0]``, ``ap_select[63:0]`` (``ap_desc``
+       one-hot), ``ap_port[2:0]``, ``ap_first[8:0]``,
        ``ap_last[8:0]``, ``ap_pages[9:0]``, ``ap_cancel``; answered in the same
        cycle by ``ap_kind[1:0]`` (0 chain, 1 orphan, 2 free),
        ``ap_head[8:0]``, ``ap_head_valid``

@@ -33,6 +33,7 @@ module evb_buffer (
     // append to the lookup
     output wire        ap_valid,
     output wire [5:0]  ap_desc,
+    output wire [63:0] ap_select,
     output wire [2:0]  ap_port,
     output wire [8:0]  ap_first,
     output wire [8:0]  ap_last,
@@ -199,6 +200,7 @@ module evb_buffer (
         .wr_port_ready(wr_port_ready),
         .ap_valid(ap_valid),
         .ap_desc(ap_desc),
+        .ap_select(ap_select),
         .ap_port(ap_port),
         .ap_first(ap_first),
         .ap_last(ap_last),

@@ -4,9 +4,10 @@
 // taken, otherwise a buffer word, round robin over the ports whose ready bit
 // the buffer gives, into a register that the write steering works from in
 // the next cycle. The port in that register is left out of the round, since
-// its ready bit does not yet count the word. A port that was told to retry is
-// left out of the header round for a few cycles, so that the other ports go
-// first.
+// its ready bit does not yet count the word, and it pops the word only then,
+// from a one-hot copy of that register. A straggler grant pops at once. A
+// port that was told to retry is left out of the header round for a few
+// cycles, so that the other ports go first.
 module evb_ingress_arbiter (
     input  wire         clk,
     input  wire         rst_n,
@@ -25,6 +26,7 @@ module evb_ingress_arbiter (
     input  wire [7:0]   port_word_cut,
     input  wire [47:0]  port_word_desc,
     output wire [7:0]   port_word_grant,
+    output wire [7:0]   port_word_staged,
 
     // lookup
     output wire         hdr_valid,
@@ -156,51 +158,84 @@ module evb_ingress_arbiter (
     wire straggler_take = (straggler_request != 8'd0) && sw_ready;
 
     // buffer word round robin
-    reg [2:0] word_last_q;
-    reg [2:0] word_choice;
-    reg       word_found;
-    reg [2:0] word_candidate;
+    // The round is built from one-hot terms, because the ready bits arrive
+    // late in the cycle and only the last gates should wait for them. Ports
+    // after the last granted one (word_after_q) go first, each group in port
+    // order.
+    reg  [7:0] word_after_q;
+    reg  [7:0] stage_grant;
+    reg  [7:0] word_ahead;
+    reg  [7:0] word_pick;
+    reg  [7:0] word_after_next;
+    reg  [2:0] word_choice;
+    integer    other;
 
-    reg        stage_valid;
-    reg [2:0]  stage_port;
-    wire [7:0] stage_port_mask = stage_valid ? (8'd1 << stage_port) : 8'd0;
-    wire [7:0] word_eligible = port_word_request & ~port_word_straggler & wr_port_ready & ~stage_port_mask;
+    wire [7:0] word_candidate = port_word_request & ~port_word_straggler & ~stage_grant;
+    wire [7:0] word_eligible = word_candidate & wr_port_ready;
+    wire       word_found = (word_eligible != 8'd0);
 
     always @* begin
+        for (step = 0; step < 8; step = step + 1) begin
+            for (other = 0; other < 8; other = other + 1) begin
+                if (other < step) begin
+                    word_ahead[other] = word_after_q[other] || !word_after_q[step];
+                end else begin
+                    word_ahead[other] = word_after_q[other] && !word_after_q[step];
+                end
+            end
+            word_pick[step] = word_eligible[step] && ((word_eligible & word_ahead) == 8'd0);
+        end
         word_choice = 3'd0;
-        word_found = 1'b0;
-        for (step = 1; step <= 8; step = step + 1) begin
-            word_candidate = word_last_q + step[2:0];
-            if (!word_found && word_eligible[word_candidate]) begin
-                word_choice = word_candidate;
-                word_found = 1'b1;
+        word_after_next = 8'd0;
+        for (step = 0; step < 8; step = step + 1) begin
+            word_choice = word_choice | (word_pick[step] ? step[2:0] : 3'd0);
+            if (step > 0) begin
+                word_after_next[step] = word_after_next[step - 1] || word_pick[step - 1];
             end
         end
     end
 
-    wire buffer_take = word_found && !straggler_take;
+    wire       buffer_take = word_found && !straggler_take;
+    wire [7:0] buffer_grant = straggler_take ? 8'd0 : word_pick;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_last_q <= 3'd7;
+            word_after_q <= 8'd0;
         end else if (buffer_take) begin
-            word_last_q <= word_choice;
+            word_after_q <= word_after_next;
         end
     end
 
-    // granted word
-    assign port_word_grant = straggler_take ? (8'd1 << straggler_choice) : (buffer_take ? (8'd1 << word_choice) : 8'd0);
+    // grants back to the ports
+    assign port_word_grant = straggler_take ? (8'd1 << straggler_choice) : 8'd0;
+    assign port_word_staged = stage_grant;
 
-    // Each path has its own data multiplexer, so the straggler stream does not wait for the
-    // buffer round robin.
-    wire [63:0] word_data = port_word_data[word_choice*64 +: 64];
-    wire [1:0]  word_beats = port_word_beats[word_choice*2 +: 2];
-    wire        word_last = port_word_last[word_choice];
-    wire        word_cut = port_word_cut[word_choice];
+    // fields of the picked word
+    reg [5:0]  word_desc;
+    reg [1:0]  word_beats;
+    reg        word_first;
+    reg        word_last;
+    reg        word_cut;
+
+    always @* begin
+        word_desc = 6'd0;
+        word_beats = 2'd0;
+        word_first = 1'b0;
+        word_last = 1'b0;
+        word_cut = 1'b0;
+        for (step = 0; step < 8; step = step + 1) begin
+            word_desc = word_desc | (port_word_desc[step*6 +: 6] & {6{word_pick[step]}});
+            word_beats = word_beats | (port_word_beats[step*2 +: 2] & {2{word_pick[step]}});
+            word_first = word_first | (port_word_first[step] & word_pick[step]);
+            word_last = word_last | (port_word_last[step] & word_pick[step]);
+            word_cut = word_cut | (port_word_cut[step] & word_pick[step]);
+        end
+    end
 
     // word stage register towards the write steering
+    reg        stage_valid;
+    reg [2:0]  stage_port;
     reg [5:0]  stage_desc;
-    reg [63:0] stage_data;
     reg [1:0]  stage_beats;
     reg        stage_first;
     reg        stage_last;
@@ -210,29 +245,44 @@ module evb_ingress_arbiter (
         if (!rst_n) begin
             stage_valid <= 1'b0;
             stage_port <= 3'd0;
+            stage_grant <= 8'd0;
         end else begin
             stage_valid <= buffer_take;
+            stage_grant <= buffer_grant;
             if (buffer_take) begin
                 stage_port <= word_choice;
             end
         end
     end
 
+    // The word's fields load whenever a port asks, which is known early in
+    // the cycle. They are only read while stage_valid is set.
     always @(posedge clk) begin
-        if (buffer_take) begin
-            stage_desc <= port_word_desc[word_choice*6 +: 6];
-            stage_data <= word_data;
+        if (word_candidate != 8'd0) begin
+            stage_desc <= word_desc;
             stage_beats <= word_beats;
-            stage_first <= port_word_first[word_choice];
+            stage_first <= word_first;
             stage_last <= word_last;
             stage_cut <= word_cut;
+        end
+    end
+
+    // The data word is taken from the staged port in the write cycle. It is
+    // still at the head of the port's queue, which pops it in this cycle, so
+    // the 64-bit select hangs on a register and not on the late round.
+    reg [63:0] stage_word;
+
+    always @* begin
+        stage_word = 64'd0;
+        for (step = 0; step < 8; step = step + 1) begin
+            stage_word = stage_word | (port_word_data[step*64 +: 64] & {64{stage_grant[step]}});
         end
     end
 
     assign wr_valid = stage_valid;
     assign wr_port = stage_port;
     assign wr_desc = stage_desc;
-    assign wr_data = stage_data;
+    assign wr_data = stage_word;
     assign wr_beats = stage_beats;
     assign wr_first = stage_first;
     assign wr_last = stage_last;

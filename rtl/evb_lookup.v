@@ -30,6 +30,7 @@ module evb_lookup (
 
     input  wire        ap_valid,
     input  wire [5:0]  ap_desc,
+    input  wire [63:0] ap_select,
     input  wire [2:0]  ap_port,
     input  wire [8:0]  ap_first,
     input  wire [8:0]  ap_last,
@@ -890,17 +891,39 @@ module evb_lookup (
     end
 
     // append port, and the chain values it writes
-    wire [1:0] append_state       = desc_state[ap_desc * 2 +: 2];
-    wire       append_chain       = ap_valid && !ap_cancel && (append_state == STATE_OPEN);
-    wire       append_free        = ap_valid && !ap_cancel && (append_state == STATE_ABORTED);
-    wire       append_chain_valid = desc_chain_valid[ap_desc];
-    wire [7:0] append_mask_old    = append_chain_valid ? desc_mask[ap_desc * 8 +: 8] : 8'd0;
-    wire [9:0] append_pages_old   = append_chain_valid ? desc_pages[ap_desc * 10 +: 10] : 10'd0;
-    wire [7:0] append_mask        = append_mask_old | (8'd1 << ap_port);
-    wire [9:0] append_pages       = append_pages_old + ap_pages;
+    // The descriptor is picked by the steering's one-hot register, so that no
+    // decoder of ap_desc has to reach all 64 entries ahead of the page add.
+    reg  [1:0] append_state;
+    reg        append_chain_valid;
+    reg  [7:0] append_mask_old;
+    reg  [9:0] append_pages_old;
+    reg  [8:0] append_head;
+    integer    pick;
+
+    always @* begin
+        append_state       = 2'd0;
+        append_chain_valid = 1'b0;
+        append_mask_old    = 8'd0;
+        append_pages_old   = 10'd0;
+        append_head        = 9'd0;
+        for (pick = 0; pick < 64; pick = pick + 1) begin
+            append_state       = append_state | (desc_state[pick * 2 +: 2] & {2{ap_select[pick]}});
+            append_chain_valid = append_chain_valid | (desc_chain_valid[pick] & ap_select[pick]);
+            append_mask_old    = append_mask_old |
+                                 (desc_mask[pick * 8 +: 8] & {8{ap_select[pick] & desc_chain_valid[pick]}});
+            append_pages_old   = append_pages_old |
+                                 (desc_pages[pick * 10 +: 10] & {10{ap_select[pick] & desc_chain_valid[pick]}});
+            append_head        = append_head | (desc_head[pick * 9 +: 9] & {9{ap_select[pick]}});
+        end
+    end
+
+    wire       append_chain = ap_valid && !ap_cancel && (append_state == STATE_OPEN);
+    wire       append_free  = ap_valid && !ap_cancel && (append_state == STATE_ABORTED);
+    wire [7:0] append_mask  = append_mask_old | (8'd1 << ap_port);
+    wire [9:0] append_pages = append_pages_old + ap_pages;
 
     assign ap_kind       = (append_state == STATE_OPEN) ? 2'd0 : ((append_state == STATE_RELEASING) ? 2'd1 : 2'd2);
-    assign ap_head       = desc_head[ap_desc * 9 +: 9];
+    assign ap_head       = append_head;
     assign ap_head_valid = append_chain_valid;
 
     // Decision monitor: headers decided in L4 whose bucket chain holds no
@@ -961,8 +984,8 @@ module evb_lookup (
                 .insert_hash          (dec_hash),
                 .insert_arrival       (tick_time),
                 .count_up             (count_up_now && (hit_desc == d)),
-                .count_down           (ap_valid && (ap_desc == d)),
-                .append               (append_chain && (ap_desc == d)),
+                .count_down           (ap_valid && ap_select[d]),
+                .append               (append_chain && ap_select[d]),
                 .append_mask          (append_mask),
                 .append_head          (ap_first),
                 .append_tail          (ap_last),
@@ -1079,6 +1102,7 @@ module evb_lookup (
     // checks of the invariants the forwarding relies on
     always @(posedge clk or negedge rst_n) begin
         if (rst_n) begin
+            assert (ap_select == (64'd1 << ap_desc));
             assert (!(ap_valid && !desc_valid[ap_desc]));
             assert (!(ap_valid && count_zero[ap_desc] && !(count_up_now && (hit_desc == ap_desc))));
             assert (!(insert_now && (desc_valid[alloc_desc] || desc_held[alloc_desc])));

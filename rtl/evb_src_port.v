@@ -38,6 +38,7 @@ module evb_src_port #(
     output wire        word_cut,
     output wire [5:0]  word_desc,
     input  wire        word_grant,
+    input  wire        word_staged,
 
     output wire        count_error,
     output wire        count_drop
@@ -176,6 +177,7 @@ module evb_src_port #(
         .word_cut(word_cut),
         .word_desc(word_desc),
         .word_grant(word_grant),
+        .word_staged(word_staged),
         .count_error(count_error),
         .count_drop(count_drop)
     );

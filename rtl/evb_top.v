@@ -123,6 +123,7 @@ module evb_top #(
     wire [7:0]   port_word_cut;
     wire [47:0]  port_word_desc;
     wire [7:0]   port_word_grant;
+    wire [7:0]   port_word_staged;
     wire [7:0]   port_error;
     wire [7:0]   port_drop;
 
@@ -163,6 +164,7 @@ module evb_top #(
                 .word_cut(port_word_cut[port]),
                 .word_desc(port_word_desc[6*port +: 6]),
                 .word_grant(port_word_grant[port]),
+                .word_staged(port_word_staged[port]),
                 .count_error(port_error[port]),
                 .count_drop(port_drop[port])
             );
@@ -207,6 +209,7 @@ module evb_top #(
         .port_word_cut(port_word_cut),
         .port_word_desc(port_word_desc),
         .port_word_grant(port_word_grant),
+        .port_word_staged(port_word_staged),
         .hdr_valid(hdr_valid),
         .hdr_ready(hdr_ready),
         .hdr_port(hdr_port),
@@ -237,6 +240,7 @@ module evb_top #(
 
     wire         ap_valid;
     wire [5:0]   ap_desc;
+    wire [63:0]  ap_select;
     wire [2:0]   ap_port;
     wire [8:0]   ap_first;
     wire [8:0]   ap_last;
@@ -297,6 +301,7 @@ module evb_top #(
         .strag_busy(strag_busy),
         .ap_valid(ap_valid),
         .ap_desc(ap_desc),
+        .ap_select(ap_select),
         .ap_port(ap_port),
         .ap_first(ap_first),
         .ap_last(ap_last),
@@ -366,6 +371,7 @@ module evb_top #(
         .strag_busy(strag_busy),
         .ap_valid(ap_valid),
         .ap_desc(ap_desc),
+        .ap_select(ap_select),
         .ap_port(ap_port),
         .ap_first(ap_first),
         .ap_last(ap_last),

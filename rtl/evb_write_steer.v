@@ -29,6 +29,7 @@ module evb_write_steer (
     // append
     output wire        ap_valid,
     output wire [5:0]  ap_desc,
+    output wire [63:0] ap_select,
     output wire [2:0]  ap_port,
     output wire [8:0]  ap_first,
     output wire [8:0]  ap_last,
@@ -98,6 +99,7 @@ module evb_write_steer (
     reg        append_valid;
     reg        append_cancel;
     reg [5:0]  append_desc;
+    reg [63:0] append_select;
     reg [2:0]  append_port;
     reg [8:0]  append_first;
     reg [8:0]  append_last;
@@ -240,6 +242,7 @@ module evb_write_steer (
             append_valid <= 1'b0;
             append_cancel <= 1'b0;
             append_desc <= 6'd0;
+            append_select <= 64'd1;
             append_port <= 3'd0;
             append_first <= 9'd0;
             append_last <= 9'd0;
@@ -255,6 +258,7 @@ module evb_write_steer (
             if (wr_valid & wr_cancel) begin
                 append_cancel <= 1'b1;
                 append_desc <= cur_desc;
+                append_select <= 64'd1 << cur_desc;
                 append_port <= wr_port;
                 append_first <= cur_first;
                 append_last <= cur_page;
@@ -262,6 +266,7 @@ module evb_write_steer (
             end else if (wr_valid & wr_last) begin
                 append_cancel <= 1'b0;
                 append_desc <= cur_desc;
+                append_select <= 64'd1 << cur_desc;
                 append_port <= wr_port;
                 append_first <= cur_first;
                 append_last <= cur_page;
@@ -278,6 +283,7 @@ module evb_write_steer (
 
     assign ap_valid = append_valid;
     assign ap_desc = append_desc;
+    assign ap_select = append_select;
     assign ap_port = append_port;
     assign ap_first = append_first;
     assign ap_last = append_last;
