@@ -127,3 +127,12 @@ placed standard-cell area, repair buffers and taps included, macros aside.
      - not run
      - not run
      - 1.520
+   * - :doc:`flow-13 <flow-13-staged-grant>`
+     - 4fab979
+     - detailed placement, in CI
+     - -0.20
+     - -0.61
+     - not run
+     - not run
+     - not run
+     - 1.528
