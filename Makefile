@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SETTINGS = NUM_CORES=$(NUM_CORES) SRC_FIFO_DEPTH=$(SRC_FIFO_DEPTH)
 
-.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt route final signoff check-clocks check-clocks-fault check-withdrawn picture clean-flow model scan-sim xsim
+.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt route final views signoff check-clocks check-clocks-fault check-withdrawn picture clean-flow model scan-sim xsim
 
 all: place
 
@@ -145,7 +145,7 @@ picture: place
 # Clock tree with the early macro and divider taps, then setup and hold repair on the built tree
 cts: place
 	@$(STAMP) $(STAMPS)/cts.sha256 $(RESULTS)/4_cts.odb "$(SETTINGS)" \
-	    $(STAMPS)/place.sha256 flow/config.mk $(SDC_FILES) flow/cts_post.tcl flow/clock_taps.tcl flow/clock_arrival.tcl -- \
+	    $(STAMPS)/place.sha256 flow/config.mk $(SDC_FILES) flow/cts_pre.tcl flow/cts_post.tcl flow/clock_taps.tcl flow/clock_arrival.tcl -- \
 	    $(ORFS) do-4_1_cts do-4_cts
 
 # Global routing with repair and antenna diodes; judged for overflow and timing before detailed routing
@@ -165,6 +165,19 @@ final: route
 	@$(STAMP) $(STAMPS)/final.sha256 $(RESULTS)/6_final.gds "$(SETTINGS)" \
 	    $(STAMPS)/route.sha256 flow/config.mk -- \
 	    $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Hand-off views: GDS, abstract LEF, a Liberty model for each corner (each in a session of its own,
+# so that no corner's delays leak into another's), netlist, SPEF, constraints and pin order
+VIEWS := build/views
+views: final
+	@mkdir -p $(VIEWS)
+	@for corner in slow typ fast; do \
+	    $(ORFS) CORNERS=$$corner do-generate_abstract > $(LOGS)/views_$$corner.log 2>&1 || { tail -5 $(LOGS)/views_$$corner.log; exit 1; }; \
+	    cp $(RESULTS)/evb_top_$$corner.lib $(VIEWS)/; \
+	done
+	@cp $(RESULTS)/evb_top.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	@cp constraints/*.sdc $(BUILD)/evb_pin_order.csv $(VIEWS)/
+	@ls $(VIEWS)
 
 # clock insertion delay and skew at both corners, against the clock plan
 CLOCK_REPORT_ODB ?= $(RESULTS)/6_final.odb

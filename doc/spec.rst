@@ -681,6 +681,11 @@ script, because the stock tree balances every sink to one insertion delay:
   the register block's flops see their edge at the ``core_clk`` mean. The
   mux's ``scan_mode`` input is moved to match, for the shift mode.
 
+The builder skips a net that already drives a buffer, which the ``axil_clk``
+port buffer on the clock mux's output is, so that buffer is taken off the net
+while the tree is built and put back on the root afterwards. Otherwise the
+register block's 94 flops hang on the mux unbuffered.
+
 The SDC is then read again with the tree built, so that the port budgets
 count from the new mean arrival, and setup and hold are repaired.
 ``flow/report_clocks.tcl`` reports the insertion delay and skew of every
@@ -849,3 +854,11 @@ marker in every descriptor, with no release that could free them, which is
 why retired markers are now also freed when no descriptor is left. Its
 ``FREE_RETIRED_WHEN_FULL`` constant set to false replays that deadlock, and
 the ``aborts`` bench run sends seventy such aborts in a row.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4fab979, the first whose placement meets the
+placement target (run flow-13). A later change to ``rtl/`` needs a reason from
+a timing or sign-off report, a design review finding or a failing test, and
+the commit message names it.

@@ -60,8 +60,10 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 # At 0.65 the placer spread the cells almost evenly over the core (57% of the free area), and the
 # 64 descriptors' flops that the L4 decision writes covered about 700 by 600 um (run flow-05), with
-# 4.5 ns of buffer trees and wire after the decision. A higher target lets connected logic cluster.
-export PLACE_DENSITY = 0.80
+# 4.5 ns of buffer trees and wire after the decision. At 0.80 connected logic clustered, but the
+# clock tree and hold buffers then moved every cell by 7 um on average in legalization (11% more
+# wire), and global routing overflowed over most of the logic (run flow-12).
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -85,6 +87,7 @@ export CTS_BUF_DISTANCE = 100
 
 # clock tree: the stock builder, then the early taps and repair on the built tree's constraints
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export EVB_SDC_FILE = $(SDC_FILE)
 

@@ -1,5 +1,10 @@
 # Clock taps, the constraints again on the built tree, then setup and hold repair
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# axil_clk port buffer back on the reg_clk root
+foreach iterm $::evb_port_buffer_inputs {
+  $iterm connect $::evb_reg_clock_net
+}
 source [file join [file dirname [info script]] clock_taps.tcl]
 
 # Port budgets now count from the registers' mean arrival, so the SDC is read again.

@@ -4,6 +4,12 @@
 # L4 decision (2.3 ns) and then gave up.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+
+# Scan enable is a constant in the functional constraints, so the stock repair left its net of
+# 14,000 pins without buffers. The case analysis is lifted for a fanout repair of its own.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 report_wns
 report_tns
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 -sequence "unbuffer,sizeup,swap,clone" \
