@@ -3,9 +3,11 @@ Runs
 
 Each row is one flow run at 8 threads. Timing is setup at the slow corner
 (1.08 V, 125 C) in the functional mode, with 5% derates and 3% uncertainty,
-on placement parasitics and ideal clocks. Hold, global-route overflow and DRC
-need a clock tree and routing, which no run has reached yet. Area is the
-placed standard-cell area, repair buffers and taps included, macros aside.
+on placement parasitics, at the last stage reached: with ideal clocks up to
+placement, with the built tree after it. Hold is at the fast and slow corners
+together, after the tree. No run has reached detailed routing, so DRC is not
+run anywhere. Area is the placed standard-cell area, repair buffers and taps
+included, macros aside.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +129,15 @@ placed standard-cell area, repair buffers and taps included, macros aside.
      - not run
      - not run
      - 1.520
+   * - :doc:`flow-12 <flow-12-first-tree>`
+     - b1a7c6c on c78d8ae's placement
+     - global route, stopped with overflow after 30 rounds
+     - -5.07
+     - -634
+     - -0.47
+     - over most of the logic
+     - not run
+     - 
    * - :doc:`flow-13 <flow-13-staged-grant>`
      - 4fab979
      - detailed placement, in CI

@@ -10,34 +10,41 @@ seven SRAM macros.
 
 ![Placed block](runs/evb_placed.png)
 
-The picture is the placed block of run flow-11 (commit c78d8ae, a CI run):
+The picture is the placed block of run flow-13 (commit 4fab979, a CI run):
 sources along the north edge, the four turned banks in the middle band, the
 lookup, allocator and tables between banks 1 and 2, streams on the south edge.
 
-**The block is not signed off.** It has been taken through placement only; no
-clock tree, routing or GDS exists yet, so most sign-off checks cannot run.
-Placed setup timing is 0.56 ns short of the clock at the slow corner. The open
-items are in `signoff/pending`.
+**The block is not signed off.** The flow builds the clock tree and global
+routing, but no run has reached detailed routing or GDS yet, so most sign-off
+checks cannot run. Placed setup timing meets the placement target (-0.43 ns)
+with ideal clocks. With the clock tree built it misses by about 4 ns, mainly
+at the clock-gate enables of the descriptors, and global routing overflowed at
+placement density 0.80 (run flow-12). The open items are in
+`signoff/pending`.
+
+The RTL is frozen at commit 4fab979. A later change to `rtl/` needs a reason
+from a report, a design review finding or a failing test.
 
 ## Targets and measured results
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | -0.56 ns WNS, -32 ns TNS, 200 endpoints after placement with setup repair, ideal clocks (not met); best so far -0.21 ns | c78d8ae, flow-11; best a818e84, flow-09 |
-| hold at the fast corner | >= 0 | not measured (no clock tree yet) | |
-| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | +9.29 ns and +5.31 ns after placement | c78d8ae, flow-11 |
-| scan shift at 25 MHz | setup and hold met | not measured (no clock tree yet) | |
-| static IR drop | within 3% per rail | not measured (no routed design) | |
-| outline | 1.6:1, long west to east | 1.600:1, die 2432.2 x 1520.1 um, core 2396.6 x 1481.8 um | c78d8ae, flow-11 |
-| utilization at floorplan | 53% (synthesized cells and macros) | 53.1% | c78d8ae, flow-11 |
-| pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | c78d8ae, flow-11 |
-| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | flow settings and grid script; not yet routed | |
-| cells | about 32,000 planned | 64,214 at synthesis (13,704 flip-flops, 350 clock gates), twice the plan; 86,779 placed with repair buffers and taps | c78d8ae, flow-11 |
-| bucket decision latency | at most 5 cycles | 5 | c78d8ae, bench run saturation of `make ci` |
-| release read latency | at most 4 cycles | 4 | c78d8ae, bench run saturation of `make ci` |
-| sustained writes and reads | 1000 and 1000 per 1000 cycles | 1000 and 1000 | c78d8ae, bench run saturation of `make ci` |
-| withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | c78d8ae, `make ci` (flow-11) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: lock, design, size, bench, coverage, mutants and goals pass; every check that needs the final database fails, since none exists | 71dfdb1, whole `signoff run` |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | placed, ideal clocks: -0.35 ns WNS, -4.4 ns TNS, 53 endpoints (density 0.70); -0.20 ns, 11 endpoints at density 0.80. With the clock tree: -4.13 ns after the early taps, -6.65 ns (TNS -725 ns) after bounded setup repair and hold repair (not met) | 47c6468, flow-14; 4fab979, flow-13 |
+| hold, fast and slow corners | >= 0 | -1.48 ns after the tree and hold repair, placement parasitics, both corners in one session (not met); no routed figure | 47c6468, flow-14 |
+| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | +8.23 ns and +4.07 ns after placement | 47c6468, flow-14 |
+| scan shift at 25 MHz | setup and hold met | not measured (no routed database) | |
+| static IR drop | within 3% per rail | not measured (no routed database) | |
+| outline | 1.6:1, long west to east | 1.600:1, die 2428.8 x 1518.0 um, core 2393.3 x 1478.0 um | 4fab979, flow-13 |
+| utilization at floorplan | 53% (synthesized cells and macros) | 53.2% | 4fab979, flow-13 |
+| pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | 4fab979, flow-13 |
+| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | flow settings and grid script; global routing on Metal2 to Metal5 | 47c6468, flow-14 |
+| cells | about 32,000 planned | 63,582 at synthesis (13,718 flip-flops, 350 clock gates), twice the plan; 86,898 placed with repair buffers and taps | 4fab979, flow-13 |
+| macro clock lead (design review R10) | about 0.7 ns ahead of the register tree | 0.73 to 0.78 ns at the slow corner (`flow/report_clocks.tcl`) | b1a7c6c on c78d8ae's placement, flow-12 |
+| bucket decision latency | at most 5 cycles | 5 | 4fab979, bench run saturation of `make ci` (flow-13) |
+| release read latency | at most 4 cycles | 4 | 4fab979, bench run saturation of `make ci` (flow-13) |
+| sustained writes and reads | 1000 and 1000 per 1000 cycles | 1000 and 1000 | 4fab979, bench run saturation of `make ci` (flow-13) |
+| withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | 4fab979, `make ci` (flow-13) |
+| sign-off | SIGNOFF PASS | not run on a final database, since none exists; the last whole run (71dfdb1) gave SIGNOFF FAIL with every layout check failing for want of one | 71dfdb1, whole `signoff run` |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the eleven bench runs of `design.json` on the RTL.
@@ -48,14 +55,15 @@ CI runs `.ci/run`, which calls
 
     make ci
 
-That target runs the sign-off command's lock, design, bench and mutant checks,
-the withdrawn-shape check, and the flow through placement. After global
-placement the flow's own checks stop it on a constraint that matches nothing,
-an unconstrained endpoint, an illegal macro or an unconnected supply. On the
-placed database it then runs the sign-off command's early checks and the
-floorplan and scan target check (`tests/check_floorplan.tcl`), which must also
-fail on a damaged copy of the database. On a fresh clone with an empty HOME it
-took 23 to 25 minutes at 8 threads (runs flow-10 and flow-11).
+That target runs the sign-off command's lock, design, bench, coverage and
+mutant checks, the withdrawn-shape check, and the flow through placement.
+After global placement the flow's own checks stop it on a constraint that
+matches nothing, an unconstrained endpoint, an illegal macro or an
+unconnected supply. On the placed database it then runs the sign-off
+command's early checks and the floorplan and scan target check
+(`tests/check_floorplan.tcl`), which must also fail on a damaged copy of the
+database. On a fresh clone with an empty HOME it took 26 minutes at 8
+threads (run flow-13).
 
 ## Building
 
@@ -65,12 +73,18 @@ took 23 to 25 minutes at 8 threads (runs flow-10 and flow-11).
 | `make floorplan` | floorplan, pins, macros, scan replacement, power grid, pin order (`build/flow/evb_pin_order.csv`) |
 | `make place-gp` | global placement with the scan chains stitched, and the flow's checks |
 | `make place` | placement with slew, fanout and setup repair, and a timing report |
+| `make cts` | clock tree, early macro and divider taps, setup and hold repair |
+| `make grt` | sizing, global routing, antenna repair and a timing report |
+| `make route`, `make final` | detailed routing with fillers, final database, netlist, SPEF and GDS (not yet run to the end) |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order (not yet run) |
+| `make signoff` | the whole `signoff run` on the final database, then the own checks below |
+| `make check-clocks` | insertion delay and skew of every clock and the macro lead (`flow/report_clocks.tcl`); `make check-clocks-fault` shows it failing on the placed block |
 | `make picture` | the layout picture of the placed block |
 | `make model` | Murphi models of the page and lookup protocols (outside CI) |
 | `make scan-sim` | shift through all eight scan chains of the placed netlist in Icarus (outside CI) |
 | `make xsim` | four-state RTL run: no control output unknown after any reset (outside CI) |
-| `make function` | sign-off's lock, design, bench and mutant checks |
-| `make early` | sign-off's early checks on the globally placed database |
+| `make function` | sign-off's lock, design, bench, mutant and coverage checks |
+| `make early` | sign-off's early checks on the placed database |
 
 Each stage reruns when the content of its inputs changes. `NUM_CORES` (8)
 sets the threads of every tool, and `SRC_FIFO_DEPTH` (8) the source FIFO
@@ -79,12 +93,13 @@ depth.
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
-with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, KLayout, the IHP
-SG13G2 PDK in `$PDK_ROOT`, Python 3, and rumur for `make model`.
+with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog,
+KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, Python 3, and rumur for
+`make model`.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with floorplan, clocking, sizes and budgets
+- `doc/spec.rst`: the specification, with floorplan, clocking, clock tree, sizes and budgets
 - `doc/interface.rst`: ports and registers
 - `doc/integration.rst`: integration notes
 - `doc/design_review.rst`: review findings and the tests that cover them
