@@ -147,3 +147,12 @@ included, macros aside.
      - not run
      - not run
      - 1.528
+   * - :doc:`flow-14 <flow-14-density>`
+     - 47c6468
+     - global route, stopped with overflow in its rip-up rounds; placement -0.35 ns, -4.4 ns TNS
+     - -5.54
+     - -392
+     - -1.43 (both corners in one session; -0.01 with the fast corner alone)
+     - 12,767 gcells after five rounds
+     - not run
+     - 
