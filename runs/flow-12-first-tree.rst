@@ -80,7 +80,9 @@ Fixes that followed
   trial on flow-11's placement, 50 s).
 * Placement density 0.70 instead of 0.80, for room for the tree and the hold
   buffers and for routing.
-* Global-route adjustments of 0.35, 0.25, 0.1 and 0.1.
+* Global-route adjustments stay at the second attempt's 0.35, 0.25, 0.1
+  and 0.1, which leave the router the most room of the two.
 
-Not done here: detailed routing, GDS and the whole sign-off run. The clock
-gate enables and the macro lead against the address paths need design work.
+Run flow-14 took these. Not done here: detailed routing, GDS and the whole
+sign-off run. The clock gate enables and the macro lead against the address
+paths need design work.

@@ -92,7 +92,8 @@ took 11 minutes.
 Global routing still overflowed. After five rip-up rounds the congestion
 report lists 12,767 gcells (7,289 horizontal, 5,478 vertical), against more
 than 20,000 in flow-12 at the same stage, where the report is capped at
-10,000 of each kind. The map (48 by 30 bins over the die, north up; darker
+10,000 of each kind. After ten rounds it lists 10,160 (6,964 horizontal,
+3,196 vertical): the vertical overflow falls, the horizontal one hardly. The map (48 by 30 bins over the die, north up; darker
 is more overflow) puts what is left in columns over banks 1, 2 and 3, where
 only Metal5 runs east to west, in the south band west of the link table, and
 around the upper half of bank 3 and east of it::

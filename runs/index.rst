@@ -156,3 +156,12 @@ included, macros aside.
      - 12,767 gcells after five rounds
      - not run
      - 
+   * - :doc:`flow-15 <flow-15-ci>`
+     - 2f90bd1
+     - detailed placement, in CI
+     - -0.35
+     - -4.4
+     - not run
+     - not run
+     - not run
+     - 

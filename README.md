@@ -30,7 +30,7 @@ from a report, a design review finding or a failing test.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | placed, ideal clocks: -0.35 ns WNS, -4.4 ns TNS, 53 endpoints (density 0.70); -0.20 ns, 11 endpoints at density 0.80. With the clock tree: -4.13 ns after the early taps, -5.54 ns (TNS -392 ns) after bounded repair and sizing (not met) | 47c6468, flow-14; 4fab979, flow-13 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | placed, ideal clocks: -0.35 ns WNS, -4.4 ns TNS, 53 endpoints (density 0.70); -0.20 ns, 11 endpoints at density 0.80. With the clock tree: -4.13 ns after the early taps, -5.54 ns (TNS -392 ns) after bounded repair and sizing (not met) | 47c6468, flow-14 (placed figure also 2f90bd1, flow-15 in CI); 4fab979, flow-13 |
 | hold, fast and slow corners | >= 0 | after the tree and hold repair, placement parasitics: -0.01 ns at one endpoint with the fast corner alone, +0.06 ns with the slow corner alone (the flow's two-corner session reads -1.43 ns); no routed figure | 47c6468, flow-14 |
 | link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | +8.23 ns and +4.07 ns after placement | 47c6468, flow-14 |
 | scan shift at 25 MHz | setup and hold met | not measured (no routed database) | |
@@ -64,7 +64,8 @@ unconnected supply. On the placed database it then runs the sign-off
 command's early checks and the floorplan and scan target check
 (`tests/check_floorplan.tcl`), which must also fail on a damaged copy of the
 database. On a fresh clone with an empty HOME it took 26 minutes at 8
-threads (run flow-13).
+threads on an idle machine (run flow-13), and 35 minutes beside another
+8-thread run (run flow-15).
 
 ## Building
 
