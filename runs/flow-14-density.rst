@@ -131,12 +131,12 @@ around the upper half of bank 3 and east of it::
 
 The run was stopped in its rip-up rounds. The remaining overflow follows the
 floorplan. The signals between the center region and channels A and B, and
-the track bus, all cross banks on Metal5. A count on the placed database
-(``flow/report_bank_tracks.tcl``) of the grid's Metal5 shapes over each bank (the via stacks from the banks'
-Metal4 straps to the TopMetal1 stripes, 1,224 on each of banks 0 to 2 and
-1,088 on bank 3) shows that they stand somewhere on 353.6 um of each bank's
-784.5 um height, so 45% of the Metal5 tracks cannot cross a bank at all,
-before the router's 10% adjustment. The next step is the bank grid: stacks
-only at the straps that the array needs, in bands, so that whole runs of
-Metal5 tracks stay free across each bank, rather than another routing
-setting.
+the track bus, all cross banks on Metal5. ``flow/report_bank_tracks.tcl``
+counts the grid's Metal5 shapes over each bank on the placed database: the
+via stacks from the banks' Metal4 straps to the TopMetal1 stripes, 1,224 on
+each of banks 0 to 2 and 1,088 on bank 3. They stand somewhere on 353.6 um of
+each bank's 784.5 um height, so 45% of the Metal5 tracks cannot cross a bank
+at all, before the router's 10% adjustment. The next step is the bank grid,
+with stacks only at the straps that the array needs and in bands, so that
+whole runs of Metal5 tracks stay free across each bank. Another routing
+setting would not change this.
