@@ -136,7 +136,10 @@ counts the grid's Metal5 shapes over each bank on the placed database: the
 via stacks from the banks' Metal4 straps to the TopMetal1 stripes, 1,224 on
 each of banks 0 to 2 and 1,088 on bank 3. They stand somewhere on 353.6 um of
 each bank's 784.5 um height, so 45% of the Metal5 tracks cannot cross a bank
-at all, before the router's 10% adjustment. The next step is the bank grid,
-with stacks only at the straps that the array needs and in bands, so that
-whole runs of Metal5 tracks stay free across each bank. Another routing
-setting would not change this.
+at all, before the router's 10% adjustment. The specification counts on
+those gaps (five or six tracks in each 2.81 um gap between strap bands), so
+the stacks are as planned, and what overflows is the demand: more nets cross
+the banks than the 264 track bits the plan allowed for, mostly between the
+center region and channels A and B. The next step is to list the nets that
+cross each bank from the router's guides and move their logic to one side,
+or else to thin the stacks where the array allows it.
