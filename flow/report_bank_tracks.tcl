@@ -1,6 +1,6 @@
-# Metal5 left free across each macro by the power grid: the share of the macro's height on which some
-# grid shape (a stripe or a via stack's Metal5 pad) stands, since an east-west wire over a bank has
-# only Metal5.   EVB_ODB names the database.
+# Metal5 across the macros: the share of each macro's height on which some grid shape (a stripe or a
+# via stack's Metal5 pad) stands, since an east-west wire over a bank has only Metal5, and the nets
+# that must cross each bank. EVB_ODB names the database.
 read_db $::env(EVB_ODB)
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -74,4 +74,47 @@ foreach inst [$block getInsts] {
   set height [$box getDY]
   puts [format "%-38s %6s %7.1fum %7d %8.1fum %5.0f%%" [$inst getName] [$inst getOrient] \
     [expr {$height / $units}] [llength $spans] [expr {$blocked / $units}] [expr {100.0 * ($height - $blocked) / $height}]]
+}
+
+# Demand: signal nets with pins on both sides of a bank and a box that overlaps its height
+puts ""
+puts [format "%-38s %8s" bank crossing]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        set xs {}
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        lappend xs [[$bpin getBBox] xCenter]
+        lappend ys [[$bpin getBBox] yCenter]
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    if {[tcl::mathfunc::min {*}$xs] < [$box xMin] && [tcl::mathfunc::max {*}$xs] > [$box xMax] &&
+        [tcl::mathfunc::max {*}$ys] > [$box yMin] && [tcl::mathfunc::min {*}$ys] < [$box yMax]} {
+      incr crossing
+    }
+  }
+  puts [format "%-38s %8d" [$inst getName] $crossing]
 }

@@ -139,7 +139,7 @@ each bank's 784.5 um height, so 45% of the Metal5 tracks cannot cross a bank
 at all, before the router's 10% adjustment. The specification counts on
 those gaps (five or six tracks in each 2.81 um gap between strap bands), so
 the stacks are as planned, and what overflows is the demand. Counted on the
-placed database, the nets with pins on both sides of a bank and a box that
+placed database (the same script), the nets with pins on both sides of a bank and a box that
 overlaps its height number 368 for bank 0, 1,062 for bank 1, 619 for bank 2
 and 813 for bank 3, against the 264 track bits that the plan allowed for and
 roughly 840 free tracks. Most are synthesized nets without a name; among the

@@ -81,7 +81,7 @@ threads on an idle machine (run flow-13), and 35 minutes beside another
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order (not yet run) |
 | `make signoff` | the whole `signoff run` on the final database, then the own checks below |
 | `make check-clocks` | insertion delay and skew of every clock and the macro lead (`flow/report_clocks.tcl`); `make check-clocks-fault` shows it failing on the placed block |
-| `EVB_ODB=... openroad -exit flow/report_bank_tracks.tcl` | share of Metal5 left free across each macro by the power grid |
+| `EVB_ODB=... openroad -exit flow/report_bank_tracks.tcl` | share of Metal5 left free across each macro by the power grid, and the nets that must cross each bank |
 | `make picture` | the layout picture of the placed block |
 | `make model` | Murphi models of the page and lookup protocols (outside CI) |
 | `make scan-sim` | shift through all eight scan chains of the placed netlist in Icarus (outside CI) |
