@@ -130,20 +130,20 @@ around the upper half of bank 3 and east of it::
                                            .        
 
 The run was stopped in its rip-up rounds. The remaining overflow follows the
-floorplan. The signals between the center region and channels A and B, and
-the track bus, all cross banks on Metal5. ``flow/report_bank_tracks.tcl``
-counts the grid's Metal5 shapes over each bank on the placed database: the
-via stacks from the banks' Metal4 straps to the TopMetal1 stripes, 1,224 on
-each of banks 0 to 2 and 1,088 on bank 3. They stand somewhere on 353.6 um of
-each bank's 784.5 um height, so 45% of the Metal5 tracks cannot cross a bank
-at all, before the router's 10% adjustment. The specification counts on
-those gaps (five or six tracks in each 2.81 um gap between strap bands), so
-the stacks are as planned, and what overflows is the demand. Counted on the
-placed database (the same script), the nets with pins on both sides of a bank and a box that
-overlaps its height number 368 for bank 0, 1,062 for bank 1, 619 for bank 2
-and 813 for bank 3, against the 264 track bits that the plan allowed for and
-roughly 840 free tracks. Most are synthesized nets without a name; among the
-named ones are the lookup's, the steering's and the counters'. The next step
-is to find which logic the placer put on the far side of a bank and hold it
-to its region (for example with fences), or else to thin the stacks where the
-array allows it.
+floorplan. The signals between the center region and channels A and B, and the
+track bus, all cross banks on Metal5. ``flow/report_bank_tracks.tcl`` counts
+the grid's Metal5 shapes over each bank on the placed database: the via stacks
+from the banks' Metal4 straps to the TopMetal1 stripes, 1,224 on each of banks
+0 to 2 and 1,088 on bank 3. They stand somewhere on 353.6 um of each bank's
+784.5 um height, so 45% of the Metal5 tracks cannot cross a bank at all,
+before the router's 10% adjustment. The specification counts on those gaps
+(five or six tracks in each 2.81 um gap between strap bands), so the stacks
+are as planned, and what overflows is the demand. Counted on the placed
+database (the same script), the nets with pins on both sides of a bank and a
+box that overlaps its height number 368 for bank 0, 1,062 for bank 1, 619 for
+bank 2 and 813 for bank 3, against the 264 track bits that the plan allowed
+for and roughly 840 free tracks. Most are synthesized nets without a name;
+among the named ones are the lookup's, the steering's and the counters'. The
+next step is to find which logic the placer put on the far side of a bank and
+hold it to its region (for example with fences), or else to thin the stacks
+where the array allows it.
