@@ -142,8 +142,8 @@ are as planned, and what overflows is the demand. Counted on the placed
 database (the same script), the nets with pins on both sides of a bank and a
 box that overlaps its height number 368 for bank 0, 1,062 for bank 1, 619 for
 bank 2 and 813 for bank 3, against the 264 track bits that the plan allowed
-for and roughly 840 free tracks. Most are synthesized nets without a name;
-among the named ones are the lookup's, the steering's and the counters'. The
-next step is to find which logic the placer put on the far side of a bank and
-hold it to its region (for example with fences), or else to thin the stacks
-where the array allows it.
+for and about 850 to 1,000 free tracks. Most are synthesized nets without a
+name; among the named ones are the lookup's, the track stage's, the steering's
+and the counters'. The next step is to find which logic the placer put on the
+far side of a bank and hold it to its region (for example with fences), or
+else to thin the stacks where the array allows it.
