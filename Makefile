@@ -142,11 +142,19 @@ picture: place
 	        klayout -zz -r flow/picture.py -rd boxes_file=$(BUILD)/evb_placed_boxes.txt \
 	            -rd png_file=build/evb_placed.png -rd width=1000 >> $(BUILD)/picture.log 2>&1'
 
-# Clock tree with the early macro and divider taps, then setup and hold repair on the built tree
+# Clock tree with the early macro and divider taps and setup repair, then hold repair at the fast
+# and the slow corner, each in a session of its own
+HOLD_REPAIR = PLATFORM_DIR=$(KIT_DIR) EVB_SDC_FILE=constraints/evb_func.sdc
 cts: place
 	@$(STAMP) $(STAMPS)/cts.sha256 $(RESULTS)/4_cts.odb "$(SETTINGS)" \
-	    $(STAMPS)/place.sha256 flow/config.mk $(SDC_FILES) flow/cts_pre.tcl flow/cts_post.tcl flow/clock_taps.tcl flow/clock_arrival.tcl -- \
-	    $(ORFS) do-4_1_cts do-4_cts
+	    $(STAMPS)/place.sha256 flow/config.mk $(SDC_FILES) flow/cts_pre.tcl flow/cts_post.tcl flow/clock_taps.tcl flow/clock_arrival.tcl \
+	    flow/hold_repair.tcl -- \
+	    sh -c '$(ORFS) do-4_1_cts && \
+	        $(HOLD_REPAIR) EVB_CORNER=fast EVB_ODB_IN=$(RESULTS)/4_1_cts.odb EVB_ODB_OUT=$(RESULTS)/4_2_hold_fast.odb \
+	            openroad -exit -no_splash -threads $(NUM_CORES) flow/hold_repair.tcl > $(LOGS)/4_2_hold_fast.log 2>&1 && \
+	        $(HOLD_REPAIR) EVB_CORNER=slow EVB_ODB_IN=$(RESULTS)/4_2_hold_fast.odb EVB_ODB_OUT=$(RESULTS)/4_3_hold_slow.odb \
+	            openroad -exit -no_splash -threads $(NUM_CORES) flow/hold_repair.tcl > $(LOGS)/4_3_hold_slow.log 2>&1 && \
+	        cp $(RESULTS)/4_3_hold_slow.odb $(RESULTS)/4_cts.odb'
 
 # Global routing with repair and antenna diodes; judged for overflow and timing before detailed routing
 grt: cts

@@ -687,7 +687,11 @@ while the tree is built and put back on the root afterwards. Otherwise the
 register block's 94 flops hang on the mux unbuffered.
 
 The SDC is then read again with the tree built, so that the port budgets
-count from the new mean arrival, and setup and hold are repaired.
+count from the new mean arrival, and setup is repaired. Hold is repaired
+afterwards at the fast and then the slow corner, each in a session of its
+own. With both corners loaded together, the divided ``reg_clk`` takes the
+slow corner's latency up to its divider at the fast corner too, which shows
+hold misses of up to 2.9 ns that neither corner has.
 ``flow/report_clocks.tcl`` reports the insertion delay and skew of every
 clock over all its registers at the slow and fast corners, since sign-off's
 clock figures cover only the registers on port paths. The plan is a skew of

@@ -80,7 +80,6 @@ export ENABLE_DPO = 0
 
 # timing repair and clock tree: IHP's fanout limit of 8 binds the tree
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100

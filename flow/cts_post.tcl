@@ -1,4 +1,5 @@
-# Clock taps, the constraints again on the built tree, then setup and hold repair
+# Clock taps, the constraints again on the built tree, then setup repair; hold follows in sessions
+# of one corner each (hold_repair.tcl)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # axil_clk port buffer back on the reg_clk root
@@ -23,7 +24,6 @@ report_worst_slack -min
 # 700 iterations and then moved little, at about a minute for each hundred.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations 800 -match_cell_footprint
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
