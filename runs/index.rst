@@ -165,3 +165,12 @@ included, macros aside.
      - not run
      - not run
      - 
+   * - :doc:`flow-16 <flow-16-hold-sessions>`
+     - 8ff1d4c on flow-14's placement
+     - clock tree with hold repair at each corner alone
+     - -3.25
+     - -452
+     - +0.04 fast, +0.05 slow
+     - not run
+     - not run
+     - 

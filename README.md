@@ -17,9 +17,9 @@ lookup, allocator and tables between banks 1 and 2, streams on the south edge.
 **The block is not signed off.** The flow builds the clock tree and global
 routing, but no run has reached detailed routing or GDS yet, so most sign-off
 checks cannot run. Placed setup timing meets the placement target (-0.43 ns)
-with ideal clocks. With the clock tree built it misses by 4 to 6 ns, at the
-event counters, the clock-gate enables of the descriptors and the register
-block (runs flow-12 and flow-14). Global routing overflows, less at placement
+with ideal clocks. With the clock tree built it misses by 3.25 ns, worst at the
+clock-gate enables of the descriptors, while hold is met at both corners on
+placement parasitics (run flow-16). Global routing overflows, less at placement
 density 0.70 than at 0.80, and what is left lies over the banks, where only
 Metal5 crosses (run flow-14). The open items are in `signoff/pending`.
 
@@ -30,8 +30,8 @@ from a report, a design review finding or a failing test.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | placed, ideal clocks: -0.35 ns WNS, -4.4 ns TNS, 53 endpoints (density 0.70); -0.20 ns, 11 endpoints at density 0.80. With the clock tree: -4.13 ns after the early taps, -5.54 ns (TNS -392 ns) after bounded repair and sizing (not met) | 47c6468, flow-14 (placed figure also 2f90bd1, flow-15 in CI); 4fab979, flow-13 |
-| hold, fast and slow corners | >= 0 | after the tree and hold repair, placement parasitics: -0.01 ns at one endpoint with the fast corner alone, +0.06 ns with the slow corner alone (the flow's two-corner session reads -1.43 ns); no routed figure | 47c6468, flow-14 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | placed, ideal clocks: -0.35 ns WNS, -4.4 ns TNS, 53 endpoints (density 0.70); -0.20 ns, 11 endpoints at density 0.80. With the clock tree, repair and hold repair: -3.25 ns, TNS -452 ns, 797 endpoints, worst at the descriptors' clock-gate enables (not met) | 47c6468, flow-14 (placed figure also 2f90bd1, flow-15 in CI); 8ff1d4c, flow-16; 4fab979, flow-13 |
+| hold, fast and slow corners | >= 0 | after the tree and hold repair in a session for each corner, placement parasitics: +0.04 ns fast, +0.05 ns slow (2,364 hold buffers); no routed figure | 8ff1d4c, flow-16 |
 | link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | +8.23 ns and +4.07 ns after placement | 47c6468, flow-14 |
 | scan shift at 25 MHz | setup and hold met | not measured (no routed database) | |
 | static IR drop | within 3% per rail | not measured (no routed database) | |
