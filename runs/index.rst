@@ -4,8 +4,9 @@ Runs
 Each row is one flow run at 8 threads. Timing is setup at the slow corner
 (1.08 V, 125 C) in the functional mode, with 5% derates and 3% uncertainty,
 on placement parasitics, at the last stage reached: with ideal clocks up to
-placement, with the built tree after it. Hold is at the fast and slow corners
-together, after the tree. No run has reached detailed routing, so DRC is not
+placement, with the built tree after it. Hold is after the tree, read as the
+record of each run says (both corners in one session up to flow-14, each
+corner alone from flow-16). No run has reached detailed routing, so DRC is not
 run anywhere. Area is the placed standard-cell area, repair buffers and taps
 included, macros aside.
 
