@@ -93,7 +93,8 @@ Global routing still overflowed. After five rip-up rounds the congestion
 report lists 12,767 gcells (7,289 horizontal, 5,478 vertical), against more
 than 20,000 in flow-12 at the same stage, where the report is capped at
 10,000 of each kind. After ten rounds it lists 10,160 (6,964 horizontal,
-3,196 vertical): the vertical overflow falls, the horizontal one hardly. The map (48 by 30 bins over the die, north up; darker
+3,196 vertical), after fifteen 11,050 and after twenty 10,780: the
+overflow stopped falling, and the run was stopped in round 24. The map (48 by 30 bins over the die, north up; darker
 is more overflow) puts what is left in columns over banks 1, 2 and 3, where
 only Metal5 runs east to west, in the south band west of the link table, and
 around the upper half of bank 3 and east of it::
@@ -129,7 +130,7 @@ around the upper half of bank 3 and east of it::
                                           ..        
                                            .        
 
-The run was stopped in its rip-up rounds. The remaining overflow follows the
+The remaining overflow follows the
 floorplan. The signals between the center region and channels A and B, and the
 track bus, all cross banks on Metal5. ``flow/report_bank_tracks.tcl`` counts
 the grid's Metal5 shapes over each bank on the placed database: the via stacks
