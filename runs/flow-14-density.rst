@@ -91,13 +91,13 @@ took 11 minutes.
 
 Global routing still overflowed. After five rip-up rounds the congestion
 report lists 12,767 gcells (7,289 horizontal, 5,478 vertical), against more
-than 20,000 in flow-12 at the same stage, where the report is capped at
-10,000 of each kind. After ten rounds it lists 10,160 (6,964 horizontal,
-3,196 vertical), after fifteen 11,050 and after twenty 10,780: the
-overflow stopped falling, and the run was stopped in round 24. The map (48 by 30 bins over the die, north up; darker
-is more overflow) puts what is left in columns over banks 1, 2 and 3, where
-only Metal5 runs east to west, in the south band west of the link table, and
-around the upper half of bank 3 and east of it::
+than 20,000 in flow-12 at the same stage, where the report is capped at 10,000
+of each kind. After ten rounds it lists 10,160 (6,964 horizontal, 3,196
+vertical), after fifteen 11,050 and after twenty 10,780: the overflow stopped
+falling, and the run was stopped in round 24. The map (48 by 30 bins over the
+die, north up; darker is more overflow) puts what is left in columns over
+banks 1, 2 and 3, where only Metal5 runs east to west, in the south band west
+of the link table, and around the upper half of bank 3 and east of it::
 
                 .:.                                 
                 ..                                  
@@ -130,21 +130,21 @@ around the upper half of bank 3 and east of it::
                                           ..        
                                            .        
 
-The remaining overflow follows the
-floorplan. The signals between the center region and channels A and B, and the
-track bus, all cross banks on Metal5. ``flow/report_bank_tracks.tcl`` counts
-the grid's Metal5 shapes over each bank on the placed database: the via stacks
-from the banks' Metal4 straps to the TopMetal1 stripes, 1,224 on each of banks
-0 to 2 and 1,088 on bank 3. They stand somewhere on 353.6 um of each bank's
-784.5 um height, so 45% of the Metal5 tracks cannot cross a bank at all,
-before the router's 10% adjustment. The specification counts on those gaps
-(five or six tracks in each 2.81 um gap between strap bands), so the stacks
-are as planned, and what overflows is the demand. Counted on the placed
-database (the same script), the nets with pins on both sides of a bank and a
-box that overlaps its height number 368 for bank 0, 1,062 for bank 1, 619 for
-bank 2 and 813 for bank 3, against the 264 track bits that the plan allowed
-for and about 850 to 1,000 free tracks. Most are synthesized nets without a
-name; among the named ones are the lookup's, the track stage's, the steering's
-and the counters'. The next step is to find which logic the placer put on the
-far side of a bank and hold it to its region (for example with fences), or
-else to thin the stacks where the array allows it.
+The remaining overflow follows the floorplan. The signals between the center
+region and channels A and B, and the track bus, all cross banks on Metal5.
+``flow/report_bank_tracks.tcl`` counts the grid's Metal5 shapes over each bank
+on the placed database: the via stacks from the banks' Metal4 straps to the
+TopMetal1 stripes, 1,224 on each of banks 0 to 2 and 1,088 on bank 3. They
+stand somewhere on 353.6 um of each bank's 784.5 um height, so 45% of the
+Metal5 tracks cannot cross a bank at all, before the router's 10% adjustment.
+The specification counts on those gaps (five or six tracks in each 2.81 um gap
+between strap bands), so the stacks are as planned, and what overflows is the
+demand. Counted on the placed database (the same script), the nets with pins
+on both sides of a bank and a box that overlaps its height number 368 for bank
+0, 1,062 for bank 1, 619 for bank 2 and 813 for bank 3, against the 264 track
+bits that the plan allowed for and about 850 to 1,000 free tracks. Most are
+synthesized nets without a name; among the named ones are the lookup's, the
+track stage's, the steering's and the counters'. The next step is to find
+which logic the placer put on the far side of a bank and hold it to its region
+(for example with fences), or else to thin the stacks where the array allows
+it.
