@@ -94,7 +94,7 @@ report lists 12,767 gcells (7,289 horizontal, 5,478 vertical), against more
 than 20,000 in flow-12 at the same stage, where the report is capped at 10,000
 of each kind. After ten rounds it lists 10,160 (6,964 horizontal, 3,196
 vertical), after fifteen 11,050 and after twenty 10,780: the overflow stopped
-falling, and the run was stopped in round 24. The map (48 by 30 bins over the
+falling, and the run was stopped in round 24. The map after five rounds (48 by 30 bins over the
 die, north up; darker is more overflow) puts what is left in columns over
 banks 1, 2 and 3, where only Metal5 runs east to west, in the south band west
 of the link table, and around the upper half of bank 3 and east of it::
