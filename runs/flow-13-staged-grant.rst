@@ -62,4 +62,4 @@ between netlists of one logic still applies, so the margin of 0.23 ns is not
 a large one.
 
 Die 2428.8 x 1518.0 um, core 2393.3 x 1478.0 um, utilization at the floorplan
-53.2%. The picture in the README is this run's placed block.
+53.2%. The README showed this run's placed block until run flow-14.

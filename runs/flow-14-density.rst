@@ -21,7 +21,8 @@ Placement
     Failing setup endpoints: 53
 
 Against flow-13 (density 0.80) the worst slack is 0.15 ns lower, still within
-the -0.43 ns of the placement target.
+the -0.43 ns of the placement target. The picture in the README is this
+placement.
 
 Clock tree
 ----------

@@ -10,7 +10,8 @@ seven SRAM macros.
 
 ![Placed block](runs/evb_placed.png)
 
-The picture is the placed block of run flow-13 (commit 4fab979, a CI run):
+The picture is the placed block of run flow-14 (commit 47c6468, placement
+density 0.70; CI run flow-15 placed it the same way):
 sources along the north edge, the four turned banks in the middle band, the
 lookup, allocator and tables between banks 1 and 2, streams on the south edge.
 
