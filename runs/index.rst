@@ -175,3 +175,12 @@ included, macros aside.
      - not run
      - not run
      - 
+   * - :doc:`flow-17 <flow-17-ci>`
+     - 8ff1d4c
+     - detailed placement, in CI
+     - -0.35
+     - -4.4
+     - not run
+     - not run
+     - not run
+     - 

@@ -65,8 +65,8 @@ unconnected supply. On the placed database it then runs the sign-off
 command's early checks and the floorplan and scan target check
 (`tests/check_floorplan.tcl`), which must also fail on a damaged copy of the
 database. On a fresh clone with an empty HOME it took 26 minutes at 8
-threads on an idle machine (run flow-13), and 35 minutes beside another
-8-thread run (run flow-15).
+threads on an idle machine (run flow-13), and 34 to 35 minutes beside another
+8-thread run (runs flow-15 and flow-17, the latter at commit 8ff1d4c).
 
 ## Building
 
