@@ -57,7 +57,7 @@ synth: kit
 floorplan: synth
 	@$(STAMP) $(STAMPS)/floorplan.sha256 $(RESULTS)/2_floorplan.odb "$(SETTINGS)" \
 	    $(STAMPS)/synth.sha256 flow/config.mk $(SDC_FILES) \
-	    flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/macro_halos.tcl flow/pdn.tcl flow/pdn_check.tcl \
+	    flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/macro_halos.tcl flow/pdn.tcl flow/pdn_check.tcl flow/bank_stacks.tcl \
 	    flow/make_tracks.tcl flow/fastroute.tcl flow/pin_order.tcl -- \
 	    sh -c '$(ORFS) do-floorplan && \
 	        openroad -exit -no_splash -threads $(NUM_CORES) flow/pin_order.tcl && \
