@@ -759,15 +759,21 @@ cannot cover the round trip of its synchronized pointers at the source rate.
 Depth 8 sustains 1000 and 1000.
 
 The bank strips block Metal1 to Metal4, so Metal5 is the only signal layer
-over them. The 264 track bits use the Metal5 tracks between the banks' supply
-strap bands, five or six in each 2.81 um gap.
+over them. Every net between a channel and the center region crosses a bank
+there too, not only the 264 track bits: counted on the placed block of run
+flow-14, 368 nets cross bank 0, 1,062 bank 1, 619 bank 2 and 813 bank 3.
+A via stack on each of a bank's Metal4 straps would close half its height to
+Metal5 (the straps stand 5.6 um apart and are 2.8 um wide), so only every
+fourth strap of each supply gets a stack. The straps of one supply are joined
+inside the macro. That leaves 89% of a bank's 784.5 um open, about 1,650
+Metal5 tracks.
 
 The power grid has Metal1 rails, Metal5 stripes, TopMetal1 stripes running
 north to south and TopMetal2 stripes running east to west, with the block's
 supply pins on TopMetal2. The SRAM supply pins are Metal4 straps. On the
 tables that are not turned, Metal5 stripes cross them. On the turned banks the
-straps run east to west, so TopMetal1 stripes over each bank reach them
-through stacked vias. VDD! reaches the array only in four straps and
+straps run east to west, so TopMetal1 stripes over each bank reach every
+fourth of them through stacked vias. VDD! reaches the array only in four straps and
 otherwise lies in the 38.8 um next to the pin face, so each bank gets a VDD
 TopMetal1 stripe inside that column.
 

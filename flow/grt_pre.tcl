@@ -11,3 +11,7 @@ estimate_parasitics -placement
 report_wns
 report_tns
 report_worst_slack -min
+
+# The overflow over the banks is kept rather than stopping the stage, so that detailed routing and
+# sign-off judge the whole block. The congestion reports still list every overflowing gcell.
+set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
