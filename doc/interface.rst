@@ -150,7 +150,9 @@ little-endian (bit 0 is the least significant).
      - out
      - 1
      -
-     - register clock, ``core_clk`` divided by two, forwarded
+     - register clock, ``core_clk`` divided by two, forwarded. It stays low
+       while the core is in reset, and is ``core_clk`` itself while
+       ``scan_mode`` is high.
    * - ``axil_rst_n``
      - in
      - 1

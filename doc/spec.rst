@@ -865,6 +865,28 @@ why retired markers are now also freed when no descriptor is left. Its
 ``FREE_RETIRED_WHEN_FULL`` constant set to false replays that deadlock, and
 the ``aborts`` bench run sends seventy such aborts in a row.
 
+Sign-off's mutation check catches 27 of its 30 mutants and all 20 control
+mutants with the bench. The three that survive change nothing at the ports
+in any legal use, so no test is written for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why the ports cannot show it
+   * - a descriptor's valid bit stuck at 1 where the release sequencer
+       tests whether the order list's head is aborted
+     - the head is always valid. A descriptor joins the list in the cycle it
+       becomes valid, and is freed only after release or retirement has taken
+       it off. An assertion of this in a copy of the RTL held in all eleven
+       bench runs, which is a check and not a proof.
+   * - the descriptor table read also on its write cycles
+     - its output is captured and used only two cycles after a read grant of
+       the same client, and a write cycle grants no read
+   * - the link table's second port read also on splice writes
+     - the same: the captured data is used only when a walk's own fetch lands,
+       two cycles after its grant
+
 RTL freeze
 ----------
 

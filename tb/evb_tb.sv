@@ -60,6 +60,7 @@ module evb_tb;
   localparam int MAX_WORDS = 256;
   localparam int MAX_BEATS = 960;
 
+  localparam logic [11:0] A_SOURCE_ENABLE = 12'h004;
   localparam logic [11:0] A_TIMEOUT = 12'h008;
   localparam logic [11:0] A_STATUS = 12'h00C;
   localparam logic [11:0] A_DECISION_MAX = 12'h038;
@@ -74,6 +75,7 @@ module evb_tb;
   logic core_rst_n = 1'b1;
   logic link_rst_n = 1'b1;
   logic axil_rst_n = 1'b1;
+  logic scan_mode = 1'b0;
 
   // DUT ports
   logic [127:0] src_tdata = '0;
@@ -142,7 +144,7 @@ module evb_tb;
     .abort_valid(abort_valid),
     .abort_ready(abort_ready),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(8'h00),
     .scan_out(scan_out),
     .trk_in(trk_in),
@@ -663,17 +665,7 @@ module evb_tb;
           extra_fragments_in++;
           relax_timeout_epoch = epoch;
           if (!event_index.exists(key)) begin
-            event_index[key] = event_count;
-            e_key[event_count] = key;
-            e_fate[event_count] = FATE_MAYBE;
-            e_mask_dc[event_count] = 8'hFF;
-            e_enable_dc[event_count] = 8'hFF;
-            e_timeout[event_count] = 2;
-            e_whole[event_count] = 0;
-            e_seen[event_count] = 0;
-            e_first_beat[event_count] = -1;
-            e_header_cycle[event_count] = -1;
-            event_count++;
+            void'(add_event(key, FATE_MAYBE, 8'hFF, 2, 0));
           end
         end else begin
           f_out[id] = OUT_NONE;
@@ -1181,12 +1173,13 @@ module evb_tb;
   // AXI4-Lite master, clocked by axil_clk
 
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                            input int order, output logic [1:0] resp);
+                            input int order, output logic [1:0] resp, input int gap = 0);
     bit aw_done;
     bit w_done;
     bit aw_now;
     bit w_now;
     int cycles;
+    int apart;
     @(negedge axil_clk);
     axil_awaddr = addr;
     axil_wdata = data;
@@ -1197,6 +1190,7 @@ module evb_tb;
     aw_done = 0;
     w_done = 0;
     cycles = 0;
+    apart = 0;
     while (!(aw_done && w_done)) begin
       @(posedge axil_clk);
       aw_now = axil_awvalid && axil_awready;
@@ -1214,10 +1208,12 @@ module evb_tb;
         axil_wvalid = 1'b0;
       end
       if (aw_done && !w_done && !w_now && order == 1) begin
-        axil_wvalid = 1'b1;
+        axil_wvalid = (apart >= gap);
+        apart++;
       end
       if (w_done && !aw_done && !aw_now && order == 2) begin
-        axil_awvalid = 1'b1;
+        axil_awvalid = (apart >= gap);
+        apart++;
       end
       cycles++;
       if (cycles > 200) begin
@@ -1845,6 +1841,263 @@ module evb_tb;
     end
   endtask
 
+  // axil_clk sampled a quarter period after each core_clk edge: high after the rising edge as given
+  task automatic expect_register_clock(input logic high, input string what);
+    repeat (4) begin
+      @(posedge core_clk);
+      #(core_period / 4.0);
+      if (axil_clk !== high) begin
+        fail(what);
+      end
+      @(negedge core_clk);
+      #(core_period / 4.0);
+      if (axil_clk !== 1'b0) begin
+        fail(what);
+      end
+    end
+  endtask
+
+  // In test mode the divider is bypassed, so axil_clk follows core_clk in phase. Out of test mode the
+  // core reset holds the divider, so axil_clk stays low.
+  task automatic check_register_clock();
+    scan_mode = 1'b1;
+    expect_register_clock(1'b1, "axil_clk is not core_clk while scan_mode is high");
+    scan_mode = 1'b0;
+    expect_register_clock(1'b0, "axil_clk runs while the core is in reset");
+  endtask
+
+  // Directed phases after the stimulus file
+
+  // an expected event, appended to the event records
+  function automatic int add_event(input logic [31:0] key, input int fate, input logic [7:0] dont_care,
+                                   input int timeout, input int whole);
+    int ev;
+    ev = event_count;
+    event_count++;
+    event_index[key] = ev;
+    e_key[ev] = key;
+    e_fate[ev] = fate;
+    e_mask_dc[ev] = dont_care;
+    e_enable_dc[ev] = dont_care;
+    e_timeout[ev] = timeout;
+    e_whole[ev] = whole;
+    e_seen[ev] = 0;
+    e_first_beat[ev] = -1;
+    e_header_cycle[ev] = -1;
+    return ev;
+  endfunction
+
+  function automatic int new_fragment(input int port, input logic [23:0] evn, input int len, input int out);
+    int id;
+    int last_beats;
+    logic [31:0] key;
+    id = frag_count;
+    frag_count++;
+    f_port[id] = 3'(port);
+    f_evn[id] = evn;
+    f_len[id] = len;
+    f_seed[id] = 32'(id) * 32'h0019_660D + 32'h3C6E_F35F;
+    f_gap[id] = 0;
+    f_idle[id] = 0;
+    f_hold[id] = 0;
+    f_flags[id] = 0;
+    f_nwords[id] = (len + 3) / 4;
+    last_beats = len - 4 * (f_nwords[id] - 1);
+    f_lastkeep[id] = 8'((1 << (2 * last_beats)) - 1);
+    f_out[id] = out;
+    f_ekey[id] = {8'(epoch), evn};
+    f_state[id] = ST_IDLE;
+    f_seen[id] = 0;
+    key = {5'd0, f_port[id], evn};
+    f_next_same[id] = frag_head.exists(key) ? frag_head[key] : -1;
+    frag_head[key] = id;
+    return id;
+  endfunction
+
+  // an event that every source completes
+  function automatic void new_event(input logic [23:0] evn);
+    int ev;
+    ev = add_event({8'(epoch), evn}, FATE_MUST, 8'h00, 0, 1);
+    e_mask[ev] = 8'hFF;
+    e_enable[ev] = 8'hFF;
+  endfunction
+
+  function automatic void send_fragment(input int id);
+    f_state[id] = ST_QUEUED;
+    src_queue[f_port[id]].push_back(id);
+  endfunction
+
+  task automatic write_register(input logic [11:0] addr, input logic [31:0] data, input int order = 0,
+                                input int gap = 0);
+    logic [1:0] resp;
+    if (addr == A_TIMEOUT) begin
+      note_timeout(data[9:0]);
+    end
+    axil_write(addr, data, 4'hF, order, resp, gap);
+    if (resp != 2'b00) begin
+      fail($sformatf("write of %08x to %03x: response %0d", data, addr, resp));
+    end
+  endtask
+
+  task automatic wait_fragments(input int first, input int count, input int limit, input string what);
+    int cycles;
+    int missing;
+    cycles = 0;
+    forever begin
+      missing = -1;
+      for (int id = first; id < first + count; id++) begin
+        if (f_seen[id] == 0) begin
+          missing = id;
+          break;
+        end
+      end
+      if (missing < 0) begin
+        return;
+      end
+      if (cycles > limit) begin
+        fail($sformatf("%s: fragment %0d (port %0d event %06x) not out within %0d cycles", what, missing,
+                       f_port[missing], f_evn[missing], limit));
+        return;
+      end
+      @(posedge core_clk);
+      cycles++;
+    end
+  endtask
+
+  // Polls STATUS until it shows the given free descriptors, and with 64 also all 512 pages free
+  task automatic wait_status(input int descriptors, input int limit, input string what);
+    logic [31:0] value;
+    logic [1:0] resp;
+    longint start;
+    start = core_cycles;
+    forever begin
+      axil_read(A_STATUS, value, resp);
+      if (resp == 2'b00 && value[22:16] == 7'(descriptors) && (descriptors != 64 || value[9:0] == 10'd512)) begin
+        return;
+      end
+      if (core_cycles - start > longint'(limit)) begin
+        fail($sformatf("%s: STATUS %08x (%0d free pages, %0d free descriptors) after %0d cycles", what, value,
+                       value[9:0], value[22:16], limit));
+        return;
+      end
+    end
+  endtask
+
+  // Writes whose address and data arrive several cycles apart, each way round. Each must wait for its
+  // other half and take neither half of the write before it.
+  task automatic split_write_phase();
+    $display("at %0.1f ns: writes with address and data apart", $realtime);
+    write_register(A_TIMEOUT, 32'h0000_0123);
+    write_register(A_SOURCE_ENABLE, 32'h0000_005A, 2, 6);
+    check_read(A_TIMEOUT, 32'h0000_0123, 32'hFFFF_FFFF, 2'b00);
+    check_read(A_SOURCE_ENABLE, 32'h0000_005A, 32'hFFFF_FFFF, 2'b00);
+    write_register(A_TIMEOUT, 32'h0000_00C8, 1, 6);
+    write_register(A_SOURCE_ENABLE, 32'h0000_00A5, 2, 3);
+    check_read(A_TIMEOUT, 32'h0000_00C8, 32'hFFFF_FFFF, 2'b00);
+    check_read(A_SOURCE_ENABLE, 32'h0000_00A5, 32'hFFFF_FFFF, 2'b00);
+    write_register(A_SOURCE_ENABLE, 32'h0000_00FF, 1, 3);
+    write_register(A_TIMEOUT, 32'h0000_0040, 2, 1);
+    check_read(A_SOURCE_ENABLE, 32'h0000_00FF, 32'hFFFF_FFFF, 2'b00);
+    check_read(A_TIMEOUT, 32'h0000_0040, 32'hFFFF_FFFF, 2'b00);
+  endtask
+
+  task automatic wait_event_out(input logic [23:0] evn, input int limit);
+    int ev;
+    ev = event_index[{8'(epoch), evn}];
+    for (int cycles = 0; e_seen[ev] == 0; cycles++) begin
+      if (cycles > limit) begin
+        fail($sformatf("event %06x not out within %0d cycles", evn, limit));
+        break;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic void complete_event(input logic [23:0] evn, input int first_port);
+    for (int p = first_port; p < 8; p++) begin
+      send_fragment(new_fragment(p, evn, 6, OUT_EVENT));
+    end
+  endfunction
+
+  // Each aborted event shares its bucket with the open event just before it and is inserted after it.
+  // The open event's release retires the aborted one, and its free then relinks the aborted one while
+  // it waits for the next release, which must still free it. 32 pairs fill the descriptors, and the
+  // lead event of the second pass moves every pair along by one.
+  task automatic neighbour_pass(input logic [7:0] block, input bit lead);
+    logic [23:0] opened [$];
+    logic [23:0] aborted [$];
+    logic [23:0] last;
+    int pairs;
+    int shift;
+    int first;
+    pairs = lead ? 31 : 32;
+    shift = lead ? 1 : 0;
+    if (lead) begin
+      opened.push_back({block, 8'h00, 8'h00});
+    end
+    for (int i = 0; i < pairs; i++) begin
+      opened.push_back({block, 8'(2 * i + 2), 8'h00});
+      aborted.push_back({block, 8'(2 * i + 3), 8'h01});
+    end
+    last = {block, 8'h80, 8'h00};
+
+    // all headers on one port, so the events are inserted in this order
+    if (lead) begin
+      new_event(opened[0]);
+      send_fragment(new_fragment(0, opened[0], 6, OUT_EVENT));
+    end
+    for (int i = 0; i < pairs; i++) begin
+      new_event(opened[i + shift]);
+      send_fragment(new_fragment(0, opened[i + shift], 6, OUT_EVENT));
+      send_fragment(new_fragment(0, aborted[i], 6, OUT_NONE));
+    end
+    wait_status(64 - 2 * pairs - shift, 4000, "events of the neighbour pairs");
+    foreach (aborted[i]) begin
+      abort_busy = 1;
+      abort_transfer(aborted[i]);
+    end
+
+    // one release at a time, each freed before the next
+    foreach (opened[i]) begin
+      complete_event(opened[i], 1);
+      wait_event_out(opened[i], 1000);
+      repeat (20) @(posedge core_clk);
+    end
+    new_event(last);
+    complete_event(last, 0);
+    wait_event_out(last, 1000);
+
+    repeat (100) @(posedge core_clk);
+    first = frag_count;
+    foreach (aborted[i]) begin
+      send_fragment(new_fragment(i % 8, aborted[i], 6, OUT_STRAG));
+    end
+    wait_fragments(first, aborted.size(), 1500, "late fragments of aborted events");
+    wait_status(64, 500, "after the neighbour pairs");
+  endtask
+
+  task automatic retired_neighbour_phase();
+    $display("at %0.1f ns: aborted events whose bucket neighbour is freed after they retire", $realtime);
+    evt_ready_mode = 1;
+    strag_ready_mode = 1;
+    while (!sources_done()) begin
+      @(posedge link_clk);
+    end
+    @(posedge core_clk);
+    quiet_cycles = 0;
+    while (quiet_cycles < 200) begin
+      @(posedge core_clk);
+    end
+
+    // start from an empty block
+    run_reset(0, 10, 12'hFFF, 32'd0);
+    repeat (30) @(posedge core_clk);
+    write_register(A_SOURCE_ENABLE, 32'h0000_00FF);
+    write_register(A_TIMEOUT, 32'd1000);
+    neighbour_pass(8'h70, 0);
+    neighbour_pass(8'h71, 1);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1881,6 +2134,9 @@ module evb_tb;
         finish_run();
       end
     join_none
+    fork
+      check_register_clock();
+    join_none
     repeat (12) @(posedge core_clk);
     #(core_period * 0.3);
     link_rst_n = 1'b1;
@@ -1888,6 +2144,11 @@ module evb_tb;
     core_rst_n = 1'b1;
     repeat (30) @(posedge core_clk);
     run_steps();
+    if (test_name == "aborts") begin
+      retired_neighbour_phase();
+    end else if (test_name == "registers") begin
+      split_write_phase();
+    end
     final_checks();
     $display("FIGURE cycles %0d", core_cycles);
     finish_run();
