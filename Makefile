@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SETTINGS = NUM_CORES=$(NUM_CORES) SRC_FIFO_DEPTH=$(SRC_FIFO_DEPTH)
 
-.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt route final views signoff check-clocks check-clocks-fault check-withdrawn picture clean-flow model scan-sim xsim
+.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt route final views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim
 
 all: place
 
@@ -209,6 +209,12 @@ signoff: final
 	-$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(RESULTS)/6_final.odb
 	-$(MAKE) --no-print-directory xsim
 	@grep -E "^SIGNOFF (PASS|FAIL)" build/signoff-whole.log || { echo "signoff: no verdict found"; exit 1; }
+
+# small picture of the routed block, from the final GDS
+picture-routed: final
+	@klayout -zz -r flow/picture_routed.py -rd gds_file=$(RESULTS)/6_final.gds -rd png_file=build/evb_routed.png \
+	    -rd width=1000 > $(BUILD)/picture_routed.log 2>&1 || { tail -5 $(BUILD)/picture_routed.log; exit 1; }
+	@tail -1 $(BUILD)/picture_routed.log
 
 # A design that names the withdrawn 1024x64 shape must fail synthesis; the real design must pass.
 WITHDRAWN_SHAPE := RM_IHPSG13_1P_1024x64_c2_bm_bist

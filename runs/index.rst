@@ -184,3 +184,12 @@ included, macros aside.
      - not run
      - not run
      - 
+   * - :doc:`flow-18 <flow-18-bank-stacks>`
+     - 1412ecd's grid on flow-16's tree
+     - global routing, stopped after 30 rounds
+     - 
+     - 
+     - 
+     - 6,567 gcells after 20 rounds
+     - not run
+     - 
