@@ -13,5 +13,7 @@ report_tns
 report_worst_slack -min
 
 # The overflow over the banks is kept rather than stopping the stage, so that detailed routing and
-# sign-off judge the whole block. The congestion reports still list every overflowing gcell.
-set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+# sign-off judge the whole block. The congestion reports still list every overflowing gcell. Rip-up
+# rounds are limited to ten: the overflow stopped falling after ten in runs flow-14 and flow-18, and
+# the router then begins a second set of thirty without the clock's non-default rule.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
