@@ -12,6 +12,18 @@ report_wns
 report_tns
 report_worst_slack -min
 
+# The clock nets lose the tree's non-default rule. With it, each time the rip-up rounds ended with
+# overflow, the router dropped the rule on a few clock nets and began another set of rounds, four
+# sets of ten in half an hour in the first full pass, with no end in sight.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Global routing: non-default rule taken off $cleared nets"
+
 # The overflow over the banks is kept rather than stopping the stage, so that detailed routing and
 # sign-off judge the whole block. The congestion reports still list every overflowing gcell. Rip-up
 # rounds are limited to ten: the overflow stopped falling after ten in runs flow-14 and flow-18, and
