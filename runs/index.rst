@@ -193,3 +193,12 @@ included, macros aside.
      - 6,567 gcells after 20 rounds
      - not run
      - 
+   * - :doc:`flow-20 <flow-20-edge-columns>`
+     - 6666cf5 with edge columns held (not kept)
+     - global routing, stopped
+     - -4.80
+     - -997
+     - +0.09 slow
+     - 8,890 gcells after five rounds
+     - not run
+     - 
