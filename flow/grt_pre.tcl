@@ -28,6 +28,13 @@ puts "Global routing: non-default rule taken off $cleared nets"
 # sign-off judge the whole block. The congestion reports still list every overflowing gcell. Rip-up
 # rounds are limited to ten: the overflow stopped falling after ten in runs flow-14 and flow-18, and
 # the router then begins a second set of thirty without the clock's non-default rule.
-# The incremental routes after it (power recovery, antenna diodes) must keep the overflow too.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion"
-grt::set_allow_congestion 1
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose"
+
+# The stage's incremental routes (after power recovery and antenna repair) must keep the overflow
+# too, and each global_route call sets that flag afresh, so every call gets -allow_congestion.
+if {[info commands ::evb_global_route] eq ""} {
+  rename ::global_route ::evb_global_route
+  proc ::global_route {args} {
+    ::evb_global_route {*}$args -allow_congestion
+  }
+}
