@@ -3,8 +3,8 @@
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-# Detailed routing stops after six rounds with whatever violations remain, and the antenna repair
+# Detailed routing stops after three rounds with whatever violations remain, and the antenna repair
 # after it is left out, since each of its rounds routes again up to that bound. A block that still
 # overflows at global routing may never converge. The diodes of the global-route stage stay.
-set ::env(DETAILED_ROUTE_END_ITERATION) 6
+set ::env(DETAILED_ROUTE_END_ITERATION) 3
 set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 1
