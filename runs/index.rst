@@ -1,14 +1,14 @@
 Runs
 ====
 
-Each row is one flow run at 8 threads. Timing is setup at the slow corner
-(1.08 V, 125 C) in the functional mode, with 5% derates and 3% uncertainty,
-on placement parasitics, at the last stage reached: with ideal clocks up to
-placement, with the built tree after it. Hold is after the tree, read as the
-record of each run says (both corners in one session up to flow-14, each
-corner alone from flow-16). No run has reached detailed routing, so DRC is not
-run anywhere. Area is the placed standard-cell area, repair buffers and taps
-included, macros aside.
+Each row is one flow run, at 8 threads unless its record says otherwise.
+Timing is setup at the slow corner (1.08 V, 125 C) in the functional mode,
+with 5% derates and 3% uncertainty, on placement parasitics, at the last stage
+reached: with ideal clocks up to placement, with the built tree after it. Hold
+is after the tree, read as the record of each run says (both corners in one
+session up to flow-14, each corner alone from flow-16). No run has reached
+detailed routing yet, so DRC is not run anywhere. Area is the placed standard-
+cell area, repair buffers and taps included, macros aside.
 
 .. list-table::
    :header-rows: 1
@@ -200,5 +200,14 @@ included, macros aside.
      - -997
      - +0.09 slow
      - 8,890 gcells after five rounds
+     - not run
+     - 
+   * - :doc:`flow-19 <flow-19-first-pass>`
+     - b9105f5 (first full pass, clean clone)
+     - global routing with its overflow kept, antenna repair (still running)
+     - -2.12
+     - -117
+     - +0.04 fast, +0.05 slow
+     - 6,583 gcells after ten rounds
      - not run
      - 

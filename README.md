@@ -15,14 +15,16 @@ density 0.70; CI run flow-15 placed it the same way):
 sources along the north edge, the four turned banks in the middle band, the
 lookup, allocator and tables between banks 1 and 2, streams on the south edge.
 
-**The block is not signed off.** The flow builds the clock tree and global
-routing, but no run has reached detailed routing or GDS yet, so most sign-off
-checks cannot run. Placed setup timing meets the placement target (-0.43 ns)
-with ideal clocks. With the clock tree built it misses by 3.25 ns, worst at the
-clock-gate enables of the descriptors, while hold is met at both corners on
-placement parasitics (run flow-16). Global routing overflows, less at placement
-density 0.70 than at 0.80, and what is left lies over the banks, where only
-Metal5 crosses (run flow-14). The open items are in `signoff/pending`.
+**The block is not signed off.** The first full pass (run flow-19, commit
+b9105f5) reached global routing, which still overflows: 6,583 gcells after
+ten rounds, mostly over banks 1 and 3, where only Metal5 crosses, and west of
+the link table. The pass keeps the overflow and goes on, but detailed
+routing, the GDS and the whole sign-off run had not been reached when this
+page was written, so most sign-off checks have no figure yet. With the clock
+tree built and repaired, setup misses by 2.44 ns at the slow corner, worst at
+the descriptors' expired flags and status clock-gate enables, and hold is met
+at both corners on placement parasitics. The open items are in
+`signoff/pending`.
 
 The RTL is frozen at commit 4fab979. A later change to `rtl/` needs a reason
 from a report, a design review finding or a failing test.
@@ -31,13 +33,13 @@ from a report, a design review finding or a failing test.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | placed, ideal clocks: -0.35 ns WNS, -4.4 ns TNS, 53 endpoints (density 0.70); -0.20 ns, 11 endpoints at density 0.80. With the clock tree, repair and hold repair: -3.25 ns, TNS -452 ns, 797 endpoints, worst at the descriptors' clock-gate enables (not met) | 47c6468, flow-14 (placed figure also 2f90bd1, flow-15 in CI); 8ff1d4c, flow-16; 4fab979, flow-13 |
-| hold, fast and slow corners | >= 0 | after the tree and hold repair in a session for each corner, placement parasitics: +0.04 ns fast, +0.05 ns slow (2,364 hold buffers); no routed figure | 8ff1d4c, flow-16 |
-| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | +8.23 ns and +4.07 ns after placement | 47c6468, flow-14 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | placed, ideal clocks: -0.20 ns WNS, -1.51 ns TNS, 34 endpoints. With the clock tree, repair and hold repair: -2.44 ns, TNS -383 ns, 767 endpoints, worst at the descriptors' expired flags and status clock-gate enables; -2.12 ns after sizing ahead of global routing (not met; no routed figure) | b9105f5, flow-19 |
+| hold, fast and slow corners | >= 0 | after the tree and hold repair in a session for each corner, placement parasitics: +0.04 ns fast, +0.05 ns slow (1,848 hold buffers); no routed figure | b9105f5, flow-19 |
+| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | +6.38 ns and +4.94 ns after placement | b9105f5, flow-19 |
 | scan shift at 25 MHz | setup and hold met | not measured (no routed database) | |
 | static IR drop | within 3% per rail | not measured (no routed database) | |
-| outline | 1.6:1, long west to east | 1.600:1, die 2428.8 x 1518.0 um, core 2393.3 x 1478.0 um | 4fab979, flow-13 |
-| utilization at floorplan | 53% (synthesized cells and macros) | 53.2% | 4fab979, flow-13 |
+| outline | 1.6:1, long west to east | 1.600:1, die 2428.8 x 1518.0 um, core 2393.3 x 1478.0 um | b9105f5, flow-19 |
+| utilization at floorplan | 53% (synthesized cells and macros) | 53.2% | b9105f5, flow-19 |
 | pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | 4fab979, flow-13 |
 | layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | flow settings and grid script; global routing on Metal2 to Metal5 | 47c6468, flow-14 |
 | cells | about 32,000 planned | 63,582 at synthesis (13,718 flip-flops, 350 clock gates), twice the plan; 86,898 placed with repair buffers and taps | 4fab979, flow-13 |
@@ -46,7 +48,7 @@ from a report, a design review finding or a failing test.
 | release read latency | at most 4 cycles | 4 | 4fab979, bench run saturation of `make ci` (flow-13) |
 | sustained writes and reads | 1000 and 1000 per 1000 cycles | 1000 and 1000 | 4fab979, bench run saturation of `make ci` (flow-13) |
 | withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | 4fab979, `make ci` (flow-13) |
-| sign-off | SIGNOFF PASS | not run on a final database, since none exists; the last whole run (71dfdb1) gave SIGNOFF FAIL with every layout check failing for want of one | 71dfdb1, whole `signoff run` |
+| sign-off | SIGNOFF PASS | not run on a final database: the first full pass had not reached detailed routing when this page was written; the last whole run (71dfdb1) gave SIGNOFF FAIL with every layout check failing for want of a final database | b9105f5, flow-19; 71dfdb1, whole `signoff run` |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the eleven bench runs of `design.json` on the RTL.
@@ -77,13 +79,13 @@ threads on an idle machine (run flow-13), and 34 to 35 minutes beside another
 | `make place-gp` | global placement with the scan chains stitched, and the flow's checks |
 | `make place` | placement with slew, fanout and setup repair, and a timing report |
 | `make cts` | clock tree, early macro and divider taps, setup and hold repair |
-| `make grt` | sizing, global routing, antenna repair and a timing report |
-| `make route`, `make final` | detailed routing with fillers, final database, netlist, SPEF and GDS (not yet run to the end) |
+| `make grt` | sizing, global routing that keeps its overflow for now, antenna repair and a timing report |
+| `make route`, `make final` | detailed routing with fillers (bounded at three rounds for now), final database, netlist, SPEF and GDS (not yet run to the end) |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order (not yet run) |
 | `make signoff` | the whole `signoff run` on the final database, then the own checks below |
 | `make check-clocks` | insertion delay and skew of every clock and the macro lead (`flow/report_clocks.tcl`); `make check-clocks-fault` shows it failing on the placed block |
 | `EVB_ODB=... openroad -exit flow/report_bank_tracks.tcl` | share of Metal5 left free across each macro by the power grid, and the nets that must cross each bank |
-| `make picture` | the layout picture of the placed block |
+| `make picture`, `make picture-routed` | the layout picture of the placed block, and of the routed block from the final GDS |
 | `make model` | Murphi models of the page and lookup protocols (outside CI) |
 | `make scan-sim` | shift through all eight scan chains of the placed netlist in Icarus (outside CI) |
 | `make xsim` | four-state RTL run: no control output unknown after any reset (outside CI) |
