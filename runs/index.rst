@@ -7,8 +7,8 @@ with 5% derates and 3% uncertainty, on placement parasitics, at the last stage
 reached: with ideal clocks up to placement, with the built tree after it. Hold
 is after the tree, read as the record of each run says (both corners in one
 session up to flow-14, each corner alone from flow-16). No run has reached
-detailed routing yet, so DRC is not run anywhere. Area is the placed standard-
-cell area, repair buffers and taps included, macros aside.
+detailed routing yet, so DRC is not run anywhere. Area is the placed
+standard-cell area, repair buffers and taps included, macros aside.
 
 .. list-table::
    :header-rows: 1
