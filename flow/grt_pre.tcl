@@ -38,3 +38,7 @@ if {[info commands ::evb_global_route] eq ""} {
     ::evb_global_route {*}$args -allow_congestion
   }
 }
+
+# Antenna repair is left to sign-off's count for now. On the overflowing block its first round added
+# 1,048 diodes, and the incremental route after them ran for over half an hour (run flow-19).
+set ::env(SKIP_ANTENNA_REPAIR) 1
