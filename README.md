@@ -79,7 +79,7 @@ threads on an idle machine (run flow-13), and 34 to 35 minutes beside another
 | `make place-gp` | global placement with the scan chains stitched, and the flow's checks |
 | `make place` | placement with slew, fanout and setup repair, and a timing report |
 | `make cts` | clock tree, early macro and divider taps, setup and hold repair |
-| `make grt` | sizing, global routing that keeps its overflow for now, antenna repair and a timing report |
+| `make grt` | sizing, global routing that keeps its overflow and skips antenna repair for now, and a timing report |
 | `make route`, `make final` | detailed routing with fillers (bounded at three rounds for now), final database, netlist, SPEF and GDS (not yet run to the end) |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order (not yet run) |
 | `make signoff` | the whole `signoff run` on the final database, then the own checks below |
