@@ -5,8 +5,8 @@ Run flow-19: the first full pass
 started at commit 1412ecd (the thinned bank stacks) and carried to commit
 b9105f5 as the run found faults in the global-route stage. Each restart
 reran only the stages whose inputs had changed, so every stage ran once on
-the inputs of b9105f5. The run was still going when this record was
-written; it has not yet reached detailed routing.
+the inputs of b9105f5. It was stopped in global routing's antenna repair,
+and the pass went on from its tree stage in run flow-21.
 
 Placement and clock tree
 ------------------------
@@ -66,7 +66,8 @@ The route that went through overflowed in 6,583 gcells after ten rounds
 ahead of the route took setup from -2.44 to -2.12 ns (TNS -117 ns, placement
 parasitics). The antenna repair then found 1,074 violations, added 256
 jumpers and 1,048 diodes, and its first incremental route was still running
-after half an hour. The final map (48 by 30 bins, north up) keeps the
+47 minutes later, when the run was stopped. Antenna repair is left out of the
+stage for now (commit 51725ba). The final map (48 by 30 bins, north up) keeps the
 columns over banks 1 and 3 and the band west of the link table::
 
                :-:   .
@@ -103,7 +104,6 @@ columns over banks 1 and 3 and the band west of the link table::
 Not reached
 -----------
 
-Detailed routing (bounded at three rounds), the final database and GDS, the
-hand-off views and the whole sign-off run were not reached when this record
-was written, so there are no DRC, LVS, IR drop, power or routed timing
-figures from this run.
+Detailed routing, the final database and GDS, the hand-off views and the
+whole sign-off run were not reached in this run. Run flow-21 continued the
+pass from a copy of its build folder.
