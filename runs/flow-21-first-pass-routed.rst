@@ -27,4 +27,5 @@ misreads the divided clock (run flow-16), and is not a sign-off figure.
 Detailed routing
 ----------------
 
-Started at 11:03, bounded at three rounds.
+Bounded at three rounds. Its first round had finished a fifth of the block
+after twelve minutes, and was still running when this record was written.

@@ -211,3 +211,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 6,583 gcells after ten rounds
      - not run
      - 
+   * - :doc:`flow-21 <flow-21-first-pass-routed>`
+     - 51725ba from flow-19's tree
+     - detailed routing (running)
+     - -6.96 (global-route parasitics)
+     - -3,155
+     - 
+     - 6,583 gcells after ten rounds
+     - not run
+     - 

@@ -15,16 +15,17 @@ density 0.70; CI run flow-15 placed it the same way):
 sources along the north edge, the four turned banks in the middle band, the
 lookup, allocator and tables between banks 1 and 2, streams on the south edge.
 
-**The block is not signed off.** The first full pass (run flow-19, commit
-b9105f5) reached global routing, which still overflows: 6,583 gcells after
-ten rounds, mostly over banks 1 and 3, where only Metal5 crosses, and west of
-the link table. The pass keeps the overflow and goes on, but detailed
-routing, the GDS and the whole sign-off run had not been reached when this
-page was written, so most sign-off checks have no figure yet. With the clock
-tree built and repaired, setup misses by 2.44 ns at the slow corner, worst at
-the descriptors' expired flags and status clock-gate enables, and hold is met
-at both corners on placement parasitics. The open items are in
-`signoff/pending`.
+**The block is not signed off.** The first full pass (runs flow-19 and
+flow-21, commits b9105f5 and 51725ba) reached global routing, which still
+overflows: 6,583 gcells after ten rounds, mostly over banks 1 and 3, where
+only Metal5 crosses, and west of the link table. The pass keeps the overflow
+and goes on, but detailed routing was still in its first round when this page
+was written, so there is no GDS and no whole sign-off run yet, and most
+sign-off checks have no figure. With the clock tree built and repaired, setup
+misses by 2.44 ns at the slow corner on placement parasitics and by 6.96 ns on
+global-route parasitics, worst at the descriptors' expired flags and status
+clock-gate enables. Hold is met at both corners on placement parasitics. The
+open items are in `signoff/pending`.
 
 The RTL is frozen at commit 4fab979. A later change to `rtl/` needs a reason
 from a report, a design review finding or a failing test.
@@ -33,7 +34,7 @@ from a report, a design review finding or a failing test.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | placed, ideal clocks: -0.20 ns WNS, -1.51 ns TNS, 34 endpoints. With the clock tree, repair and hold repair: -2.44 ns, TNS -383 ns, 767 endpoints, worst at the descriptors' expired flags and status clock-gate enables; -2.12 ns after sizing ahead of global routing (not met; no routed figure) | b9105f5, flow-19 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | placed, ideal clocks: -0.20 ns WNS, -1.51 ns TNS, 34 endpoints. With the clock tree, repair and hold repair: -2.44 ns, TNS -383 ns, 767 endpoints, worst at the descriptors' expired flags and status clock-gate enables; -2.12 ns after sizing ahead of global routing; -6.96 ns, TNS -3,155 ns, 3,852 endpoints on global-route parasitics (not met; no routed figure) | b9105f5, flow-19; 51725ba, flow-21 |
 | hold, fast and slow corners | >= 0 | after the tree and hold repair in a session for each corner, placement parasitics: +0.04 ns fast, +0.05 ns slow (1,848 hold buffers); no routed figure | b9105f5, flow-19 |
 | link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | +6.38 ns and +4.94 ns after placement | b9105f5, flow-19 |
 | scan shift at 25 MHz | setup and hold met | not measured (no routed database) | |
