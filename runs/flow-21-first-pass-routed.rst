@@ -27,5 +27,18 @@ misreads the divided clock (run flow-16), and is not a sign-off figure.
 Detailed routing
 ----------------
 
-Bounded at three rounds. Its first round had finished a fifth of the block
-after twelve minutes, and was still running when this record was written.
+Bounded at three rounds. The first round took 52 minutes at 8 threads and
+left 106,564 violations, most of them shorts on Metal2 and Metal3, where the
+overflowing gcells push the wires of the bank columns::
+
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Cut Spacing          0      6      0      0      0      7      0    231      0
+    Metal Spacing        0      0  13112      0    476      0   1629      0    416
+    NS Metal             0      0      2      0      0      0      0      0      0
+    Short                0    103  30757    222  15385    553   8773    527   6034
+
+Wire length 11.13 m (Metal2 2.54, Metal3 3.50, Metal4 2.36, Metal5 2.73 m),
+887,573 vias. The second round was running when the session ended, so the
+final stage, the GDS and the whole sign-off run were not reached. With this
+many violations three rounds cannot make the block clean: the overflow has to
+go first.

@@ -213,10 +213,10 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
    * - :doc:`flow-21 <flow-21-first-pass-routed>`
      - 51725ba from flow-19's tree
-     - detailed routing (running)
+     - detailed routing, second of three rounds
      - -6.96 (global-route parasitics)
      - -3,155
      - 
      - 6,583 gcells after ten rounds
-     - not run
+     - 106,564 router violations after the first round
      - 

@@ -19,9 +19,9 @@ lookup, allocator and tables between banks 1 and 2, streams on the south edge.
 flow-21, commits b9105f5 and 51725ba) reached global routing, which still
 overflows: 6,583 gcells after ten rounds, mostly over banks 1 and 3, where
 only Metal5 crosses, and west of the link table. The pass keeps the overflow
-and goes on, but detailed routing was still in its first round when this page
-was written, so there is no GDS and no whole sign-off run yet, and most
-sign-off checks have no figure. With the clock tree built and repaired, setup
+and goes on. The first round of detailed routing left 106,564 violations,
+mostly shorts on Metal2 and Metal3, and the rest of routing, the GDS and the
+whole sign-off run were not reached, so most sign-off checks have no figure. With the clock tree built and repaired, setup
 misses by 2.44 ns at the slow corner on placement parasitics and by 6.96 ns on
 global-route parasitics, worst at the descriptors' expired flags and status
 clock-gate enables. Hold is met at both corners on placement parasitics. The
