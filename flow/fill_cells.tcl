@@ -3,8 +3,11 @@
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-# Detailed routing stops after three rounds with whatever violations remain, and the antenna repair
-# after it is left out, since each of its rounds routes again up to that bound. A block that still
-# overflows at global routing may never converge. The diodes of the global-route stage stay.
-set ::env(DETAILED_ROUTE_END_ITERATION) 3
-set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 1
+# Detailed routing is bounded at thirty rounds, and antenna repair after it at two rounds, each of
+# which routes again up to that bound.
+set ::env(DETAILED_ROUTE_END_ITERATION) 30
+set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 0
+set ::env(MAX_REPAIR_ANTENNAS_ITER_DRT) 2
+
+# signal layers for the detailed router, without the global router's TopMetal1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -24,14 +24,21 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Global routing: non-default rule taken off $cleared nets"
 
-# The overflow over the banks is kept rather than stopping the stage, so that detailed routing and
-# sign-off judge the whole block. The congestion reports still list every overflowing gcell. Rip-up
-# rounds are limited to ten: the overflow stopped falling after ten in runs flow-14 and flow-18, and
-# the router then begins a second set of thirty without the clock's non-default rule.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -verbose"
+# The router closes the top routing layer over any macro that obstructs the layer below it, so with
+# Metal5 on top no signal could cross a bank (157,000 of Metal5's 1,131,000 gcell tracks were lost
+# over the four banks). TopMetal1 joins the range with no capacity, which gives Metal5 back over the
+# banks and keeps every signal on Metal2 to Metal5. Detailed routing gets the plain range again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
 
-# The stage's incremental routes (after power recovery and antenna repair) must keep the overflow
-# too, and each global_route call sets that flag afresh, so every call gets -allow_congestion.
+# Rip-up rounds: with Metal5 open over the banks the overflow was still falling after twenty rounds
+# (6,583 overflowing gcells before, 196 after twenty).
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 50 -congestion_report_iter_step 10 -verbose"
+
+# Any overflow that the rounds leave is kept rather than stopping the stage, so that detailed routing
+# and sign-off judge the whole block, and the congestion reports list every overflowing gcell. The
+# stage's incremental routes (after power recovery and antenna repair) must keep it too, and each
+# global_route call sets that flag afresh, so every call gets -allow_congestion.
 if {[info commands ::evb_global_route] eq ""} {
   rename ::global_route ::evb_global_route
   proc ::global_route {args} {
@@ -39,6 +46,6 @@ if {[info commands ::evb_global_route] eq ""} {
   }
 }
 
-# Antenna repair is left to sign-off's count for now. On the overflowing block its first round added
-# 1,048 diodes, and the incremental route after them ran for over half an hour (run flow-19).
-set ::env(SKIP_ANTENNA_REPAIR) 1
+# Antenna repair: each round routes the changed nets again, which took minutes a round at this size,
+# and two rounds leave the rest to the rounds after detailed routing.
+set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) 2
