@@ -220,3 +220,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 6,583 gcells after ten rounds
      - 106,564 router violations after the first round
      - 
+   * - :doc:`flow-22 <flow-22-metal5-over-banks>`
+     - fd09526 on flow-19's tree, scratch sessions (4 threads)
+     - global routing alone, with Metal5 open over the banks
+     - 
+     - 
+     - 
+     - 178 tracks after thirty rounds (was 9,928 after ten)
+     - not run
+     - 
