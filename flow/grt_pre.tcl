@@ -36,13 +36,22 @@ set_global_routing_layer_adjustment TopMetal1 1.0
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 50 -congestion_report_iter_step 10 -verbose"
 
 # Any overflow that the rounds leave is kept rather than stopping the stage, so that detailed routing
-# and sign-off judge the whole block, and the congestion reports list every overflowing gcell. The
-# stage's incremental routes (after power recovery and antenna repair) must keep it too, and each
-# global_route call sets that flag afresh, so every call gets -allow_congestion.
+# and sign-off judge the whole block, and the congestion reports list every overflowing gcell. Each
+# global_route and repair_antennas call sets that flag afresh, so every call gets -allow_congestion.
+# Without it the reroute of the diodes' nets ran its own rip-up rounds on the 19 tracks left over and
+# would then have stopped the stage (GRT-0232); it ran for over half an hour in run flow-19 and again
+# in run flow-23. The incremental routes keep five rounds, which the diodes' reroute inherits.
 if {[info commands ::evb_global_route] eq ""} {
   rename ::global_route ::evb_global_route
   proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-congestion_iterations" ni $args} {
+      lappend args -congestion_iterations 5
+    }
     ::evb_global_route {*}$args -allow_congestion
+  }
+  rename ::repair_antennas ::evb_repair_antennas
+  proc ::repair_antennas {args} {
+    ::evb_repair_antennas {*}$args -allow_congestion
   }
 }
 
