@@ -229,3 +229,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 178 tracks after thirty rounds (was 9,928 after ten)
      - not run
      - 
+   * - :doc:`flow-23 <flow-23-antenna-reroute>`
+     - 244c888 from flow-19's tree (7 cores)
+     - global routing's antenna repair, stopped
+     - -2.12 (after sizing)
+     - -117
+     - 
+     - 19 tracks after fifty rounds
+     - not run
+     - 
