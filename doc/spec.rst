@@ -536,11 +536,15 @@ block only when it moves on to a new head.
   a release command (event number, mask, enable mask, timeout flag, chain
   head, tail and page count).
 
-A timeout scanner visits one descriptor a cycle and sets its expired bit once
-the time since its insertion, in ticks of 16 core cycles, reaches the timeout.
-A visit every 64 cycles (four ticks) keeps the 10-bit arrival time from
-wrapping unseen as long as the timeout is at most 1020 ticks, so a larger
-setting is taken as 1020.
+A timeout scanner visits one descriptor a cycle and compares the time since
+its insertion, in ticks of 16 core cycles, with the timeout. The result is
+registered and sets the expired bit in the next cycle, but only if the
+descriptor is then still valid, open and not expired. An abort, release or
+free landing in between cancels it, and a descriptor inserted in between is
+not expired on that visit because it was free when it was compared. A visit
+every 64 cycles (four ticks) keeps the 10-bit arrival time from wrapping
+unseen as long as the timeout is at most 1020 ticks, so a larger setting is
+taken as 1020.
 
 Fragments still in flight when their event is released are orphaned. When
 such a fragment's last word is in, the append sends its pages to the read
@@ -768,6 +772,11 @@ fourth strap of each supply gets a stack. The straps of one supply are joined
 inside the macro. That leaves 89% of a bank's 784.5 um open, about 1,650
 Metal5 tracks.
 
+Note that OpenROAD's global router closes the top layer of its range over a
+macro that obstructs the layer below it. With Metal5 as the top layer it sees
+no Metal5 over the banks at all, so the flow gives it TopMetal1 as well, with
+no capacity, and the detailed router works on Metal2 to Metal5 alone.
+
 The power grid has Metal1 rails, Metal5 stripes, TopMetal1 stripes running
 north to south and TopMetal2 stripes running east to west, with the block's
 supply pins on TopMetal2. The SRAM supply pins are Metal4 straps. On the
@@ -894,3 +903,15 @@ The RTL is frozen at commit 4fab979, the first whose placement meets the
 placement target (run flow-13). A later change to ``rtl/`` needs a reason from
 a timing or sign-off report, a design review finding or a failing test, and
 the commit message names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change after the freeze
+     - reason
+   * - the timeout scanner's compare is registered, and its write to the
+       expired bit is checked again a cycle later
+     - the worst setup paths with the clock tree (run flow-19, -2.44 ns, about
+       124 endpoints) ran from the scanner's index through the arrival-time
+       mux and compare into the descriptors' expired flags and status clock
+       gate enables

@@ -42,7 +42,7 @@ module evb_release_seq (
     output wire         mark_retired,
     output wire [5:0]   action_desc,
     output wire         scan_expire,
-    output wire [5:0]   scan_desc,
+    output reg  [5:0]   scan_desc,
     output wire [9:0]   tick_time,
 
     output reg          rl_valid,
@@ -80,6 +80,7 @@ module evb_release_seq (
     reg  [3:0]  tick_divider;
     reg  [9:0]  now;
     reg  [5:0]  scan_index;
+    reg         scan_due;
 
     // head of the order list
     wire [1:0]  head_state    = desc_state[head * 2 +: 2];
@@ -242,12 +243,30 @@ module evb_release_seq (
             timeout_ticks = shadow_timeout;
     end
 
-    wire [9:0] scan_elapsed = now - desc_arrival[scan_index * 10 +: 10];
-    wire [1:0] scan_state   = desc_state[scan_index * 2 +: 2];
+    assign tick_time = now;
 
-    assign tick_time   = now;
-    assign scan_desc   = scan_index;
-    assign scan_expire = desc_valid[scan_index] && (scan_state == STATE_OPEN) && !desc_expired[scan_index] &&
-                         (scan_elapsed >= timeout_ticks);
+    // timeout compare at the visit
+    wire [9:0] scan_elapsed = now - desc_arrival[scan_index * 10 +: 10];
+
+    // Valid is sampled with the compare to cancel the write for a descriptor
+    // that an insert fills between the visit and the write. It was free at the
+    // visit, and its new arrival time was never compared.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_due  <= 1'b0;
+            scan_desc <= 6'd0;
+        end else begin
+            scan_due  <= desc_valid[scan_index] && (scan_elapsed >= timeout_ticks);
+            scan_desc <= scan_index;
+        end
+    end
+
+    // The write lands a cycle after the visit, so it is checked again against
+    // the present valid, state and expired bits. An abort, release or free in
+    // between cancels it, which matters most for an abort because there the
+    // expired bit means retired.
+    wire [1:0] scan_state = desc_state[scan_desc * 2 +: 2];
+
+    assign scan_expire = scan_due && desc_valid[scan_desc] && (scan_state == STATE_OPEN) && !desc_expired[scan_desc];
 
 endmodule
