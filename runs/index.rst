@@ -238,3 +238,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 19 tracks after fifty rounds
      - not run
      - 
+   * - :doc:`flow-25 <flow-25-ci>`
+     - 3054570 (CI target, 4 threads)
+     - placement
+     - -0.07
+     - -0.60
+     - 
+     - 
+     - not run
+     - 
