@@ -6,8 +6,8 @@ Timing is setup at the slow corner (1.08 V, 125 C) in the functional mode,
 with 5% derates and 3% uncertainty, on placement parasitics, at the last stage
 reached: with ideal clocks up to placement, with the built tree after it. Hold
 is after the tree, read as the record of each run says (both corners in one
-session up to flow-14, each corner alone from flow-16). No run has reached
-detailed routing yet, so DRC is not run anywhere. Area is the placed
+session up to flow-14, each corner alone from flow-16). DRC is the
+detailed router's count until a run reaches the sign-off decks. Area is the placed
 standard-cell area, repair buffers and taps included, macros aside.
 
 .. list-table::
@@ -237,6 +237,15 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
      - 19 tracks after fifty rounds
      - not run
+     - 
+   * - :doc:`flow-24 <flow-24-first-pass-signoff>`
+     - c5fbb62 (first full pass, clean clone)
+     - detailed routing, second of thirty rounds, stopped
+     - -10.07 (global-route parasitics)
+     - -7,694
+     - -2.59 (both corners in one session)
+     - 26 tracks after fifty rounds
+     - 82,964 router violations after the first round
      - 
    * - :doc:`flow-25 <flow-25-ci>`
      - 3054570 (CI target, 4 threads)

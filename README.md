@@ -15,20 +15,25 @@ density 0.70; CI run flow-15 placed it the same way):
 sources along the north edge, the four turned banks in the middle band, the
 lookup, allocator and tables between banks 1 and 2, streams on the south edge.
 
-**The block is not signed off.** The first full pass (runs flow-19 and
-flow-21, commits b9105f5 and 51725ba) reached global routing, which still
-overflows: 6,583 gcells after ten rounds, mostly over banks 1 and 3, where
-only Metal5 crosses, and west of the link table. The pass keeps the overflow
-and goes on. The first round of detailed routing left 106,564 violations,
-mostly shorts on Metal2 and Metal3, and the rest of routing, the GDS and the
-whole sign-off run were not reached, so most sign-off checks have no figure. With the clock tree built and repaired, setup
-misses by 2.44 ns at the slow corner on placement parasitics and by 6.96 ns on
-global-route parasitics, worst at the descriptors' expired flags and status
-clock-gate enables. Hold is met at both corners on placement parasitics. The
-open items are in `signoff/pending`.
+**The block is not signed off.** The first full pass (run flow-24, a clean
+clone of commit c5fbb62) went through global routing once the global router
+was given Metal5 over the banks (run flow-22): overflow fell from 9,928
+tracks to 26 after fifty rip-up rounds. The rounds cleared the last of it by
+detours, along the link table's pin face, and setup on the global routes is
+-10.07 ns (TNS -7,694 ns, 5,029 endpoints). The first round of detailed
+routing left 82,964 violations. Run flow-26 (commit de299a0) takes that
+global route through three bounded rounds of detailed routing to the GDS and
+the whole sign-off run. With the clock tree built and repaired, setup misses
+by 2.44 ns at the slow corner on placement parasitics, worst at the
+descriptors' expired flags and status clock-gate enables, and hold is met at
+both corners on placement parasitics. The open items are in
+`signoff/pending`.
 
 The RTL is frozen at commit 4fab979. A later change to `rtl/` needs a reason
-from a report, a design review finding or a failing test.
+from a report, a design review finding or a failing test. Commit 3054570
+registers the timeout scanner's compare, for the worst setup class above
+(the specification's RTL freeze section lists it). Its placement gave -0.07
+ns with ideal clocks (run flow-25), and it has not been routed yet.
 
 ## Targets and measured results
 
@@ -80,8 +85,8 @@ threads on an idle machine (run flow-13), and 34 to 35 minutes beside another
 | `make place-gp` | global placement with the scan chains stitched, and the flow's checks |
 | `make place` | placement with slew, fanout and setup repair, and a timing report |
 | `make cts` | clock tree, early macro and divider taps, setup and hold repair |
-| `make grt` | sizing, global routing that keeps its overflow and skips antenna repair for now, and a timing report |
-| `make route`, `make final` | detailed routing with fillers (bounded at three rounds for now), final database, netlist, SPEF and GDS (not yet run to the end) |
+| `make grt` | sizing, global routing on Metal2 to Metal5 (TopMetal1 joins the router's range at no capacity, so that Metal5 stays open over the banks), antenna repair, and a timing report |
+| `make route`, `make final` | detailed routing with fillers (bounded at three rounds, without antenna rounds, for the first full pass), final database, netlist, SPEF and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order (not yet run) |
 | `make signoff` | the whole `signoff run` on the final database, then the own checks below |
 | `make check-clocks` | insertion delay and skew of every clock and the macro lead (`flow/report_clocks.tcl`); `make check-clocks-fault` shows it failing on the placed block |
