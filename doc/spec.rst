@@ -431,12 +431,22 @@ walk register when it was freed has left, so a header that read a freed
 descriptor still finds its row and its bucket link unchanged.
 
 The bucket links (next descriptor in the bucket) and the bucket valid bits are
-flops. A descriptor is inserted at the head of its bucket. When a descriptor
+flops. A new event takes the free descriptor with the lowest number, and is
+inserted at the head of its bucket. When a descriptor
 is freed, it is unlinked: its predecessor in the bucket, found by comparing
 the link of every valid descriptor, takes its next link, or, if it was the head, the
 bucket table gets its next link as the new head. Unlinking a descriptor keeps
 every chain short and loop-free, because a reused descriptor is never still
 linked to its old bucket.
+
+A descriptor that is due to be freed is freed in the background over three
+cycles. The first cycle picks it, the second finds its next link, hash and
+predecessor and registers them, and the third frees and unlinks it from the
+registered values. A free in the second cycle, or an insert that links its new
+descriptor to the picked one, can change those links, so the registered values
+are dropped and the descriptor is picked again. An insert in the third cycle
+delays the free, because both use the link write path. At most one descriptor
+is freed every two cycles.
 
 Descriptors
 -----------
@@ -860,13 +870,17 @@ pages, in fragments of at most two pages. It leaves out pipeline timing, the
 quarantine of freed descriptors, the link-write queue, event-number wrap, the
 direct straggler path, the source mask and timeout values, and core resets. The
 other model covers the lookup pipeline cycle by cycle with the tables, the
-walk register, the write-back register, the quarantine and the stalls and
-bypasses stated above, at every header spacing, for three sources, four
-events (three of them in one bucket), three descriptors and four grants. It
-leaves out aborts, counts and masks, the sequencer's row reads and the
-straggler stream, takes the set of released events in place of the frontier,
-and keeps only the port reads of the order walk. The design review table
-lists the test or run that covers each finding.
+walk register, the write-back register, the staged free, the quarantine and
+the stalls and bypasses stated above, at every header spacing, for three
+sources, four events (three of them in one bucket), three descriptors and four
+grants. When a free fires, the model checks that the link and predecessor
+registered for it still match the tables. With its ``PREPARE_DROPS_ON_FREE``
+or ``PREPARE_DROPS_ON_LINKING_INSERT`` constant set to false, a preparation
+that a free or a linking insert has made stale is kept, and the model reports
+the stale predecessor. It leaves out aborts, counts and masks, the sequencer's
+row reads and the straggler stream, takes the set of released events in place
+of the frontier, and keeps only the port reads of the order walk. The design
+review table lists the test or run that covers each finding.
 
 The messages model found that aborts of absent events could leave a retired
 marker in every descriptor, with no release that could free them, which is
@@ -896,6 +910,12 @@ in any legal use, so no test is written for them:
      - the same: the captured data is used only when a walk's own fetch lands,
        two cycles after its grant
 
+The ``capacity`` run's section on frees that meet inserts also relies on the
+order in which the ingress arbiter's round robin grants the sources (source 0
+last in each round), which this specification leaves free. If that order
+changes, the section must be checked again to see that its frees still meet
+inserts.
+
 RTL freeze
 ----------
 
@@ -915,3 +935,9 @@ the commit message names it.
        124 endpoints) ran from the scanner's index through the arrival-time
        mux and compare into the descriptors' expired flags and status clock
        gate enables
+   * - the free of a descriptor is prepared a cycle ahead, from registered
+       link, hash and predecessor values
+     - the next setup paths with the clock tree (run flow-19, -1.57 ns, about
+       230 endpoints) ran from the free pick through the link and hash muxes
+       and the predecessor search into the bucket-head broadcast, and on into
+       ``l4_head`` and the stages' bucket valid flags

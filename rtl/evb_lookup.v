@@ -233,6 +233,13 @@ module evb_lookup (
     reg  [5:0]   alloc_desc;
     reg          free_pick_valid;
     reg  [5:0]   free_pick;
+    reg          free_ready;
+    reg  [5:0]   free_desc;
+    reg          free_link_valid;
+    reg  [5:0]   free_link;
+    reg  [7:0]   free_hash;
+    reg          free_at_head;
+    reg  [63:0]  free_predecessor;
     reg          fc_load;
     reg  [5:0]   fc_desc;
     reg  [2:0]   drop_backlog;
@@ -366,14 +373,14 @@ module evb_lookup (
             header_route = ROUTE_RETRY;
     end
 
-    // free and unlink
+    // Free and unlink. The picked descriptor's link, hash and predecessor are
+    // registered first, and it is freed from those in the next cycle, so the
+    // search over every link never reaches the forwarding. An insert takes
+    // the link write path first.
     reg  [63:0]  predecessor;
     wire [63:0]  free_candidate  = desc_valid & desc_done & count_zero;
-    wire         free_fire       = free_pick_valid && free_candidate[free_pick] && !insert_now;
-    wire         free_link_valid = desc_link_valid[free_pick];
-    wire [5:0]   free_link       = desc_link[free_pick * 6 +: 6];
-    wire [7:0]   free_hash       = desc_hash[free_pick * 8 +: 8];
-    wire         head_unlink     = free_fire && (predecessor == 64'd0);
+    wire         free_fire       = free_ready && !insert_now;
+    wire         head_unlink     = free_fire && free_at_head;
 
     always @* begin
         for (i = 0; i < 64; i = i + 1)
@@ -447,7 +454,7 @@ module evb_lookup (
     // the walk step, as they will be after this cycle's free
     wire         read_link_valid = desc_link_valid[desc_addr];
     wire [5:0]   read_link       = desc_link[desc_addr * 6 +: 6];
-    wire         read_desc_valid = desc_valid[desc_addr] && !(free_fire && (free_pick == desc_addr));
+    wire         read_desc_valid = desc_valid[desc_addr] && !(free_fire && (free_desc == desc_addr));
 
     // A bucket write takes the port in the cycle after it is set, and no
     // header is granted in that cycle.
@@ -631,7 +638,7 @@ module evb_lookup (
             l4_forced_link_valid <= l3_forward ? link_write_valid : l3_forced_link_valid;
             l4_read              <= l3_read;
             l4_addr              <= l3_addr;
-            l4_addr_valid        <= l3_addr_valid && !(free_fire && (free_pick == l3_addr));
+            l4_addr_valid        <= l3_addr_valid && !(free_fire && (free_desc == l3_addr));
             l4_link_valid        <= l3_link_valid;
             l4_link              <= l3_link;
             l4_writeback_hit     <= l3_writeback_hit;
@@ -645,7 +652,7 @@ module evb_lookup (
     // port at a time. Its row is compared two cycles after the read, and a
     // hit is dropped if the descriptor is freed meanwhile.
     wire         walk_row_match = (row_evn == walk_evn);
-    wire         walk_freed     = free_fire && (free_pick == walk_addr);
+    wire         walk_freed     = free_fire && (free_desc == walk_addr);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -801,11 +808,19 @@ module evb_lookup (
         .index(pool_desc)
     );
 
+    // The descriptor waiting to be freed is left out of the pick, so that the
+    // next one is picked while it is freed.
+    reg  [63:0] free_choice;
+    always @* begin
+        free_choice            = free_candidate;
+        free_choice[free_desc] = free_candidate[free_desc] & !free_ready;
+    end
+
     wire        candidate_valid;
     wire [5:0]  candidate_desc;
 
     evb_first_set u_free_pick (
-        .bits (free_candidate),
+        .bits (free_choice),
         .found(candidate_valid),
         .index(candidate_desc)
     );
@@ -823,6 +838,35 @@ module evb_lookup (
             end
             free_pick_valid <= candidate_valid;
             free_pick       <= candidate_desc;
+        end
+    end
+
+    // Free preparation. A done descriptor is never counted up again, so it
+    // stays a candidate until its own free, and only the links can change
+    // before the next cycle. A free in this cycle may rewrite the picked
+    // descriptor's link or its predecessor, so nothing is prepared while one
+    // fires. An insert that links its new descriptor to the picked one gives
+    // it a predecessor, so that preparation is dropped and the pick retried.
+    wire insert_links_pick = insert_now && dec_bucket_valid && (dec_head == free_pick);
+    wire free_prepare      = free_pick_valid && free_candidate[free_pick] && !free_fire && !insert_links_pick;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_ready       <= 1'b0;
+            free_desc        <= 6'd0;
+            free_link_valid  <= 1'b0;
+            free_link        <= 6'd0;
+            free_hash        <= 8'd0;
+            free_at_head     <= 1'b0;
+            free_predecessor <= 64'd0;
+        end else begin
+            free_ready       <= free_prepare;
+            free_desc        <= free_pick;
+            free_link_valid  <= desc_link_valid[free_pick];
+            free_link        <= desc_link[free_pick * 6 +: 6];
+            free_hash        <= desc_hash[free_pick * 8 +: 8];
+            free_at_head     <= (predecessor == 64'd0);
+            free_predecessor <= predecessor;
         end
     end
 
@@ -996,11 +1040,11 @@ module evb_lookup (
                 .set_expired          (scan_expire && (scan_desc == d)),
                 .mark_retired         (seq_mark_retired && (seq_action_desc == d)),
                 .pass_retired         (pass_retired),
-                .free                 (free_fire && (free_pick == d)),
+                .free                 (free_fire && (free_desc == d)),
                 .free_generation      (current_generation),
                 .release_held         (release_held),
                 .release_generation   (!current_generation),
-                .bucket_link_write    ((insert_now && (alloc_desc == d)) || (free_fire && predecessor[d])),
+                .bucket_link_write    ((insert_now && (alloc_desc == d)) || (free_fire && free_predecessor[d])),
                 .bucket_link_valid_new(link_write_valid),
                 .bucket_link_new      (link_write),
                 .order_link_write_a   (order_link_write_a && (order_link_index_a == d)),
@@ -1107,7 +1151,8 @@ module evb_lookup (
             assert (!(ap_valid && count_zero[ap_desc] && !(count_up_now && (hit_desc == ap_desc))));
             assert (!(insert_now && (desc_valid[alloc_desc] || desc_held[alloc_desc])));
             assert (!(insert_now && writeback_full));
-            assert (!(free_fire && writeback_valid && (free_pick == writeback_desc)));
+            assert (!(free_fire && writeback_valid && (free_desc == writeback_desc)));
+            assert (!(free_ready && !free_candidate[free_desc]));
             assert (!(desc_enable && !desc_write && writeback_valid && !l2_read));
             assert ((predecessor & (predecessor - 64'd1)) == 64'd0);
             assert (!(l4_valid && (l4_bucket_valid != bucket_valid[l4_hash])));

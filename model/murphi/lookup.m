@@ -1,4 +1,4 @@
--- Lookup pipeline L0 to L4 cycle by cycle with its tables, walk register and quarantine; leaves out aborts, counts and masks, the sequencer's row reads, the straggler stream and event-number wrap, takes the released events for the frontier and the order walk for its port reads only
+-- Lookup pipeline L0 to L4 cycle by cycle with its tables, walk register, staged free and quarantine; leaves out aborts, counts and masks, the sequencer's row reads, the straggler stream and event-number wrap, takes the released events for the frontier and the order walk for its port reads only
 
 const
   SOURCES: 3;
@@ -14,6 +14,8 @@ const
   UNLINK_SEARCHES_VALID_ONLY: true;
   HEAD_BROADCAST_REACHES_L4: true;
   SAME_BUCKET_RETRY: true;
+  PREPARE_DROPS_ON_LINKING_INSERT: true;
+  PREPARE_DROPS_ON_FREE: true;
 
 type
   source_t: 0..SOURCES-1;
@@ -92,6 +94,14 @@ var
 
   order_phase: order_phase_t;
   order_steps: step_t;
+
+  -- free prepared in the cycle before it fires
+  free_ready: boolean;
+  free_desc: desc_t;
+  free_link_valid: boolean;
+  free_link: desc_t;
+  free_at_head: boolean;
+  free_predecessor: array [desc_t] of boolean;
 
   -- Checker state, not in the design
   owner: array [desc_t] of event_t;
@@ -192,11 +202,11 @@ begin
          & !(walk.valid & walk.phase = WALK_DONE & stage[4].valid);
 end;
 
--- One core cycle: g picks a grant (0 none), f picks a descriptor to free (DESCS none)
+-- One core cycle: g picks a grant (0 none), f picks a descriptor whose free is prepared (DESCS none)
 ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
   rule "cycle"
     (g = 0 | (can_grant() & !busy[(g-1) / EVENTS] & grants_left > 0))
-    -- the sequencer reads a row after its write-back, so nothing is freed before that
+    -- the sequencer reads a row after its write-back, so nothing is picked before that
     & (f = DESCS | (desc_valid[f] & !(writeback_valid & writeback_desc = f)))
   ==>
   var h: header_t; w: walk_t; outcome: outcome_t; n: desc_t; e: event_t; s: source_t; b: bucket_t;
@@ -207,9 +217,33 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
       spare_request: boolean; insert_ok: boolean; freeing: boolean;
       change: boolean; change_bucket: bucket_t; change_valid: boolean; change_head: desc_t;
       preds: boolean; release_held: boolean; steps: step_t;
-      l0: header_t;
+      l0: header_t; freed: desc_t;
+      pick_link_valid: boolean; pick_link: desc_t; pick_at_head: boolean;
+      pick_predecessor: array [desc_t] of boolean; prepare: boolean;
   begin
-    freeing := f != DESCS;
+    freeing := free_ready;
+    if free_ready then
+      freed := free_desc;
+    end;
+
+    -- link and predecessor of the pick, from the tables as they start the cycle
+    if f != DESCS then
+      pick_link_valid := link_valid[f];
+      if link_valid[f] then
+        pick_link := link[f];
+      end;
+      pick_at_head := true;
+      for k: desc_t do
+        pick_predecessor[k] := k != f & link_valid[k] & (desc_valid[k] | !UNLINK_SEARCHES_VALID_ONLY);
+        if pick_predecessor[k] then
+          pick_predecessor[k] := link[k] = f;
+        end;
+        if pick_predecessor[k] then
+          pick_at_head := false;
+        end;
+      end;
+    end;
+
     outcome := NONE;
     change := false;
 
@@ -297,7 +331,7 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
       end;
     end;
 
-    -- an insert and a free share the link write path
+    -- an insert takes the link write path, and the prepared free waits
     if outcome = INSERT then
       freeing := false;
     end;
@@ -330,13 +364,13 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
       else
         stage[2].row := desc_table[a];
       end;
-      stage[2].address_valid := desc_valid[a] & !(freeing & f = a);
+      stage[2].address_valid := desc_valid[a] & !(freeing & freed = a);
       stage[2].link_valid := link_valid[a];
       if link_valid[a] then
         stage[2].link := link[a];
       end;
     end;
-    if stage[3].valid & stage[3].read & freeing & f = stage[3].address then
+    if stage[3].valid & stage[3].read & freeing & freed = stage[3].address then
       stage[3].address_valid := false;
     end;
 
@@ -348,7 +382,7 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
         if walk_go then
           w.phase := WALK_WAIT;
           w.row := desc_table[walk.address];
-          w.address_valid := desc_valid[walk.address] & !(freeing & f = walk.address);
+          w.address_valid := desc_valid[walk.address] & !(freeing & freed = walk.address);
           w.link_valid := link_valid[walk.address];
           if link_valid[walk.address] then
             w.link := link[walk.address];
@@ -358,7 +392,7 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
         end;
       case WALK_WAIT:
         w.phase := WALK_CHECK;
-        w.address_valid := walk.address_valid & !(freeing & f = walk.address);
+        w.address_valid := walk.address_valid & !(freeing & freed = walk.address);
       case WALK_CHECK:
         assert walk.row = owner[walk.address] "walk reads another event's row";
         if walk.row != walk.event & walk.link_valid then
@@ -372,10 +406,10 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
           undefine w.address_valid;
         else
           w.phase := WALK_DONE;
-          w.found := walk.row = walk.event & walk.address_valid & !(freeing & f = walk.address);
+          w.found := walk.row = walk.event & walk.address_valid & !(freeing & freed = walk.address);
         end;
       case WALK_DONE:
-        if freeing & f = walk.address then
+        if freeing & freed = walk.address then
           w.found := false;
         end;
       end;
@@ -462,41 +496,80 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
       writeback_event := e;
     end;
 
-    -- free from the release side, with unlink
+    -- free and unlink from the prepared values, which must still match the tables
     if freeing then
-      desc_valid[f] := false;
-      released[owner[f]] := true;
-      held[f] := true;
-      generation[f] := current_generation;
-      b := hash(owner[f]);
-      preds := false;
+      assert link_valid[freed] = free_link_valid "prepared link valid is stale";
+      if free_link_valid then
+        assert link[freed] = free_link "prepared link is stale";
+      end;
       for k: desc_t do
-        if k != f & link_valid[k] & (desc_valid[k] | !UNLINK_SEARCHES_VALID_ONLY) then
-          if link[k] = f then
-            preds := true;
-            link_valid[k] := link_valid[f];
-            if link_valid[f] then
-              link[k] := link[f];
-            else
-              undefine link[k];
-            end;
+        preds := k != freed & link_valid[k] & (desc_valid[k] | !UNLINK_SEARCHES_VALID_ONLY);
+        if preds then
+          preds := link[k] = freed;
+        end;
+        assert preds = free_predecessor[k] "prepared predecessor is stale";
+      end;
+      desc_valid[freed] := false;
+      released[owner[freed]] := true;
+      held[freed] := true;
+      generation[freed] := current_generation;
+      b := hash(owner[freed]);
+      for k: desc_t do
+        if free_predecessor[k] then
+          link_valid[k] := free_link_valid;
+          if free_link_valid then
+            link[k] := free_link;
+          else
+            undefine link[k];
           end;
         end;
       end;
-      if !preds then
-        bucket_valid[b] := link_valid[f];
-        if link_valid[f] then
+      if free_at_head then
+        bucket_valid[b] := free_link_valid;
+        if free_link_valid then
           bucket_write_valid := true;
           bucket_write_bucket := b;
-          bucket_write_head := link[f];
+          bucket_write_head := free_link;
         end;
         change := true;
         change_bucket := b;
-        change_valid := link_valid[f];
-        if link_valid[f] then
-          change_head := link[f];
+        change_valid := free_link_valid;
+        if free_link_valid then
+          change_head := free_link;
         end;
       end;
+    end;
+
+    -- a free in this cycle can change the pick's links, and an insert linked to the pick gives it
+    -- a predecessor, so either one drops the preparation
+    prepare := f != DESCS;
+    if PREPARE_DROPS_ON_FREE & freeing then
+      prepare := false;
+    end;
+    if PREPARE_DROPS_ON_LINKING_INSERT & prepare & outcome = INSERT & dec_bucket_valid then
+      if dec_head = f then
+        prepare := false;
+      end;
+    end;
+    free_ready := prepare;
+    if prepare then
+      free_desc := f;
+      free_link_valid := pick_link_valid;
+      if pick_link_valid then
+        free_link := pick_link;
+      else
+        undefine free_link;
+      end;
+      free_at_head := pick_at_head;
+      for k: desc_t do
+        free_predecessor[k] := pick_predecessor[k];
+      end;
+    else
+      undefine free_desc;
+      undefine free_link_valid;
+      undefine free_link;
+      undefine free_at_head;
+      undefine free_predecessor;
     end;
 
     -- head change to every header of the bucket
@@ -537,7 +610,7 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
     release_held := draining & drain_count = 0 & !drain_walk;
     if release_held then
       for d: desc_t do
-        if held[d] & generation[d] != current_generation & !(freeing & d = f) then
+        if held[d] & generation[d] != current_generation & !(freeing & d = freed) then
           held[d] := false;
           undefine generation[d];
         end;
@@ -613,6 +686,12 @@ begin
   drain_walk := false;
   order_phase := ORDER_IDLE;
   undefine order_steps;
+  free_ready := false;
+  undefine free_desc;
+  undefine free_link_valid;
+  undefine free_link;
+  undefine free_at_head;
+  undefine free_predecessor;
   undefine owner;
   for e: event_t do
     released[e] := false;
