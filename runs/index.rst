@@ -256,3 +256,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
      - not run
      - 
+   * - :doc:`flow-27 <flow-27-ci>`
+     - b1c3fc2 (CI target, 4 threads)
+     - placement
+     - -0.12
+     - -0.68
+     - 
+     - 
+     - not run
+     - 
