@@ -30,10 +30,12 @@ both corners on placement parasitics. The open items are in
 `signoff/pending`.
 
 The RTL is frozen at commit 4fab979. A later change to `rtl/` needs a reason
-from a report, a design review finding or a failing test. Commit 3054570
-registers the timeout scanner's compare, for the worst setup class above
-(the specification's RTL freeze section lists it). Its placement gave -0.07
-ns with ideal clocks (run flow-25), and it has not been routed yet.
+from a report, a design review finding or a failing test. Two such changes
+followed the first pass, for the two largest setup classes: commit 3054570
+registers the timeout scanner's compare, and commit b1c3fc2 prepares each
+descriptor free a cycle ahead (the specification's RTL freeze section gives
+the reports). With both, placement gives -0.12 ns with ideal clocks (run
+flow-27). Neither has been through the clock tree or routing yet.
 
 ## Targets and measured results
 
