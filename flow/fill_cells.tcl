@@ -3,10 +3,11 @@
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-# Detailed routing is bounded at three rounds for the first full pass, and the antenna repair after
-# it is left out, since each of its rounds routes again up to that bound. After fifty rip-up rounds
-# of global routing the first round still had 44,456 violations at 80% and took over half an hour
-# (run flow-24), so thirty rounds would take many hours. The diodes of the global-route stage stay.
+# Detailed routing is bounded at four rounds (0 to 3) for the first full pass, and the antenna
+# repair after it is left out, since each of its rounds routes again up to that bound. After fifty
+# rip-up rounds of global routing the first round still had 44,456 violations at 80% and took over
+# half an hour (run flow-24), so thirty rounds would take many hours. The diodes of the global-route
+# stage stay.
 set ::env(DETAILED_ROUTE_END_ITERATION) 3
 set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 1
 

@@ -99,5 +99,5 @@ round took 30 minutes and left 82,964 violations::
 
 The second round stood at 72,615 violations after 40% of its work. At that
 rate thirty rounds would have taken most of a day, so the run was stopped
-there, and run flow-26 took its global-route database through three rounds
-to the GDS and the whole sign-off.
+there, and run flow-26 took its global-route database through four bounded
+rounds toward the GDS and the whole sign-off.

@@ -22,7 +22,7 @@ tracks to 26 after fifty rip-up rounds. The rounds cleared the last of it by
 detours, along the link table's pin face, and setup on the global routes is
 -10.07 ns (TNS -7,694 ns, 5,029 endpoints). The first round of detailed
 routing left 82,964 violations. Run flow-26 (commit de299a0) takes that
-global route through three bounded rounds of detailed routing to the GDS and
+global route through four bounded rounds of detailed routing to the GDS and
 the whole sign-off run. With the clock tree built and repaired, setup misses
 by 2.44 ns at the slow corner on placement parasitics, worst at the
 descriptors' expired flags and status clock-gate enables, and hold is met at
@@ -88,7 +88,7 @@ threads on an idle machine (run flow-13), and 34 to 35 minutes beside another
 | `make place` | placement with slew, fanout and setup repair, and a timing report |
 | `make cts` | clock tree, early macro and divider taps, setup and hold repair |
 | `make grt` | sizing, global routing on Metal2 to Metal5 (TopMetal1 joins the router's range at no capacity, so that Metal5 stays open over the banks), antenna repair, and a timing report |
-| `make route`, `make final` | detailed routing with fillers (bounded at three rounds, without antenna rounds, for the first full pass), final database, netlist, SPEF and GDS |
+| `make route`, `make final` | detailed routing with fillers (bounded at four rounds, without antenna rounds, for the first full pass), final database, netlist, SPEF and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order (not yet run) |
 | `make signoff` | the whole `signoff run` on the final database, then the own checks below |
 | `make check-clocks` | insertion delay and skew of every clock and the macro lead (`flow/report_clocks.tcl`); `make check-clocks-fault` shows it failing on the placed block |
