@@ -256,6 +256,15 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
      - not run
      - 
+   * - :doc:`flow-26 <flow-26-first-pass-routed>`
+     - de299a0 from flow-24's global route
+     - detailed routing, fourth of four rounds (running)
+     - -10.07 (global-route parasitics)
+     - -7,694
+     - 
+     - 26 tracks after fifty rounds
+     - 39,191 router violations after the third round
+     - 
    * - :doc:`flow-27 <flow-27-ci>`
      - b1c3fc2 (CI target, 4 threads)
      - placement
