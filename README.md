@@ -8,12 +8,15 @@ AXI4-Stream and sends fragments that come after their event has left on a
 separate straggler stream. It is a flat block on IHP SG13G2 at 8.5 ns with
 seven SRAM macros.
 
-![Placed block](runs/evb_placed.png)
+![Routed block](runs/evb_routed.png)
 
-The picture is the placed block of run flow-14 (commit 47c6468, placement
-density 0.70; CI run flow-15 placed it the same way):
-sources along the north edge, the four turned banks in the middle band, the
-lookup, allocator and tables between banks 1 and 2, streams on the south edge.
+The picture is the routed block of run flow-26 (commit de299a0), drawn from
+its GDS by `make picture-routed`: Metal2 (blue), Metal3 (green), Metal4
+(orange) and Metal5 (purple), which covers the rest. The four turned banks
+stand in the middle band with the track bus and the channel nets crossing
+them on Metal5, the descriptor table in the north band and the bucket and
+link tables between banks 1 and 2. The placed block of run flow-14 is in
+`runs/evb_placed.png`.
 
 **The block is not signed off.** The first full pass (run flow-24, a clean
 clone of commit c5fbb62) went through global routing once the global router
