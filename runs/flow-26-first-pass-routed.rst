@@ -33,3 +33,65 @@ Wire length 11.10 m (Metal2 2.28, Metal3 3.26, Metal4 2.31, Metal5 3.24 m,
 TopMetal1 and TopMetal2 none), 885,472 vias. The flow's antenna check after
 routing found 109 nets over the limit. Where the violations lie was not read
 in this run.
+
+Final stage
+-----------
+
+Fill, extraction, the final report and the GDS took about ten minutes. The
+flow's own drop analysis on the final database, at the slow corner with its
+default activity (0.21 W), gave 1.37% on VDD and 1.00% on VSS; sign-off's
+figure is the one that counts. ``make picture-routed`` drew
+``runs/evb_routed.png`` from the GDS.
+
+Sign-off
+--------
+
+The whole ``signoff run`` began at 18:50 on the machine's clock and ran for
+over 45 minutes. Its timing tables (the ``sta.tsv`` of each mode and corner,
+read directly), worst slack and the sum of the negative ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup and recovery WNS (ns)
+     - setup and recovery TNS (ns)
+     - hold WNS (ns)
+     - hold TNS (ns)
+   * - func, slow
+     - -17.41
+     - -24,414
+     - -1.21
+     - -147
+   * - func, typical
+     - -6.58
+     - -1,929
+     - -1.13
+     - -233
+   * - func, fast
+     - -0.70
+     - -6.7
+     - -1.05
+     - -335
+   * - shift, slow
+     - +13.15
+     - 0
+     - -1.21
+     - -143
+   * - shift, typical
+     - +19.88
+     - 0
+     - -1.13
+     - -223
+   * - shift, fast
+     - +23.60
+     - 0
+     - -1.05
+     - -309
+
+The worst setup path in the functional mode ends at
+``u_lookup.seq_action_desc[1]``, as on the global routes, and the worst hold
+path at the scan input of ``u_buffer.u_read.u_event_walk.chain0_header``. The
+recovery paths of the core reset's tree miss by up to 3.94 ns at the slow
+corner. On the global routes of run flow-24 the buffers of that tree drove
+up to 0.41 pF.
