@@ -44,22 +44,22 @@ flow-27). Neither has been through the clock tree or routing yet.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | placed, ideal clocks: -0.20 ns WNS, -1.51 ns TNS, 34 endpoints. With the clock tree, repair and hold repair: -2.44 ns, TNS -383 ns, 767 endpoints, worst at the descriptors' expired flags and status clock-gate enables; -2.12 ns after sizing ahead of global routing; -6.96 ns, TNS -3,155 ns, 3,852 endpoints on global-route parasitics (not met; no routed figure) | b9105f5, flow-19; 51725ba, flow-21 |
-| hold, fast and slow corners | >= 0 | after the tree and hold repair in a session for each corner, placement parasitics: +0.04 ns fast, +0.05 ns slow (1,848 hold buffers); no routed figure | b9105f5, flow-19 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | routed, sign-off's timing tables: -17.41 ns WNS, -24,414 ns TNS (setup and recovery) in the functional mode at the slow corner, -6.58 ns typical, -0.70 ns fast, worst at `u_lookup.seq_action_desc`, through nets of up to 0.55 pF on the global route's detours; -10.07 ns on global-route parasitics; -2.44 ns with the tree on placement parasitics; -0.20 ns placed with ideal clocks (not met) | de299a0, flow-26; c5fbb62, flow-24 |
+| hold, fast and slow corners | >= 0 | routed, sign-off's timing tables: -1.21 ns slow, -1.13 ns typical, -1.05 ns fast, worst at a scan input of the event walk (not met); +0.04 ns fast and +0.05 ns slow with the tree on placement parasitics (1,848 hold buffers) | de299a0, flow-26; c5fbb62, flow-24 |
 | link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | +6.38 ns and +4.94 ns after placement | b9105f5, flow-19 |
-| scan shift at 25 MHz | setup and hold met | not measured (no routed database) | |
-| static IR drop | within 3% per rail | not measured (no routed database) | |
-| outline | 1.6:1, long west to east | 1.600:1, die 2428.8 x 1518.0 um, core 2393.3 x 1478.0 um | b9105f5, flow-19 |
-| utilization at floorplan | 53% (synthesized cells and macros) | 53.2% | b9105f5, flow-19 |
+| scan shift at 25 MHz | setup and hold met | routed: setup +13.15 ns at the slow corner; hold -1.21 ns slow, -1.05 ns fast (not met) | de299a0, flow-26 |
+| static IR drop | within 3% per rail | the flow's own analysis on the final database, slow corner, default activity (0.21 W): 1.37% VDD, 1.00% VSS; sign-off's figure is in run flow-26's record when its run ends | de299a0, flow-26 |
+| outline | 1.6:1, long west to east | 1.600:1, die 2428.8 x 1518.0 um, core 2393.3 x 1478.0 um | c5fbb62, flow-24 |
+| utilization at floorplan | 53% (synthesized cells and macros) | 53.2% | c5fbb62, flow-24 |
 | pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | 4fab979, flow-13 |
-| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | flow settings and grid script; global routing on Metal2 to Metal5 | 47c6468, flow-14 |
+| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed: signal wire on Metal2 to Metal5 only (11.10 m, none on TopMetal1 or TopMetal2); the global router's range also names TopMetal1, at no capacity | de299a0, flow-26 |
 | cells | about 32,000 planned | 63,582 at synthesis (13,718 flip-flops, 350 clock gates), twice the plan; 86,898 placed with repair buffers and taps | 4fab979, flow-13 |
 | macro clock lead (design review R10) | about 0.7 ns ahead of the register tree | 0.73 to 0.78 ns at the slow corner (`flow/report_clocks.tcl`) | b1a7c6c on c78d8ae's placement, flow-12 |
 | bucket decision latency | at most 5 cycles | 5 | 4fab979, bench run saturation of `make ci` (flow-13) |
 | release read latency | at most 4 cycles | 4 | 4fab979, bench run saturation of `make ci` (flow-13) |
 | sustained writes and reads | 1000 and 1000 per 1000 cycles | 1000 and 1000 | 4fab979, bench run saturation of `make ci` (flow-13) |
 | withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | 4fab979, `make ci` (flow-13) |
-| sign-off | SIGNOFF PASS | not run on a final database: the first full pass had not reached detailed routing when this page was written; the last whole run (71dfdb1) gave SIGNOFF FAIL with every layout check failing for want of a final database | b9105f5, flow-19; 71dfdb1, whole `signoff run` |
+| sign-off | SIGNOFF PASS | whole `signoff run` on the routed block (`make signoff`, run flow-26): lock, design, size, bench, coverage and mutants pass; placement, grid, equivalence, parasitics, corners, macros, exceptions, constrained and sdc fail, with the rest still running when this page was written (see run flow-26's record); the detailed router left 8,181 violations after four bounded rounds and 109 nets over the antenna limit | de299a0, flow-26 |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the eleven bench runs of `design.json` on the RTL.
