@@ -95,3 +95,28 @@ path at the scan input of ``u_buffer.u_read.u_event_walk.chain0_header``. The
 recovery paths of the core reset's tree miss by up to 3.94 ns at the slow
 corner. On the global routes of run flow-24 the buffers of that tree drove
 up to 0.41 pF.
+
+The checks that had ended when this record was written::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  bench        15 of 15 items passed, 68 s
+    PASS  coverage     3 of 3 items passed, 139 s
+    FAIL  placement    3 of 4 items passed, 146 s
+    FAIL  grid         7 of 8 items passed, 328 s
+    FAIL  equiv        6 of 7 items passed, 444 s
+    FAIL  parasitics   3 of 4 items passed, 726 s
+    FAIL  corners      12 of 13 items passed, 747 s
+    FAIL  macros       19 of 20 items passed, 1378 s
+    FAIL  exceptions   3 of 4 items passed, 1707 s
+    FAIL  constrained  19 of 20 items passed, 1711 s
+    FAIL  sdc          21 of 22 items passed, 1715 s
+    PASS  mutants      2 of 2 items passed, 2775 s
+
+The KLayout rule decks were still running 55 minutes into the run, with
+gatesim, rtl, structure, crossings, routing, antenna, power, ir, lvs, slack,
+clocks and electrical not yet reported. The failing item of each failed
+check, the verdict, the DRC and LVS counts, sign-off's IR drop and power,
+and the project's own checks that ``make signoff`` runs after it (clock
+report, scan shift, four-state simulation) were not read for this record.
