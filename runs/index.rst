@@ -258,12 +258,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
    * - :doc:`flow-26 <flow-26-first-pass-routed>`
      - de299a0 from flow-24's global route
-     - detailed routing, fourth of four rounds (running)
-     - -10.07 (global-route parasitics)
-     - -7,694
-     - 
+     - GDS, whole sign-off run (still running at the record)
+     - -17.41 (routed, sign-off's tables)
+     - -24,414
+     - -1.21 slow, -1.05 fast (routed)
      - 26 tracks after fifty rounds
-     - 39,191 router violations after the third round
+     - 8,181 router violations after four rounds
      - 
    * - :doc:`flow-27 <flow-27-ci>`
      - b1c3fc2 (CI target, 4 threads)
