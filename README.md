@@ -18,19 +18,15 @@ them on Metal5, the descriptor table in the north band and the bucket and
 link tables between banks 1 and 2. The placed block of run flow-14 is in
 `runs/evb_placed.png`.
 
-**The block is not signed off.** The first full pass (run flow-24, a clean
-clone of commit c5fbb62) went through global routing once the global router
-was given Metal5 over the banks (run flow-22): overflow fell from 9,928
-tracks to 26 after fifty rip-up rounds. The rounds cleared the last of it by
-detours, along the link table's pin face, and setup on the global routes is
--10.07 ns (TNS -7,694 ns, 5,029 endpoints). The first round of detailed
-routing left 82,964 violations. Run flow-26 (commit de299a0) takes that
-global route through four bounded rounds of detailed routing to the GDS and
-the whole sign-off run. With the clock tree built and repaired, setup misses
-by 2.44 ns at the slow corner on placement parasitics, worst at the
-descriptors' expired flags and status clock-gate enables, and hold is met at
-both corners on placement parasitics. The open items are in
-`signoff/pending`.
+**The block is not signed off.** The first full pass reached the GDS and a
+whole sign-off run (runs flow-24 and flow-26, commits c5fbb62 and de299a0).
+Global routing works once the router is given Metal5 over the banks (run
+flow-22): overflow fell from 9,928 tracks to 26 after fifty rip-up rounds,
+which cleared the last of it by detours along the link table's pin face.
+Detailed routing, bounded at four rounds, left 8,181 violations. On the
+routed block setup misses by 17.41 ns at the slow corner, through nets of up
+to 0.55 pF on those detours, and hold by 1.21 ns. The open items, with the
+sign-off checks that failed, are in `signoff/pending`.
 
 The RTL is frozen at commit 4fab979. A later change to `rtl/` needs a reason
 from a report, a design review finding or a failing test. Two such changes
