@@ -113,9 +113,10 @@ The checks that had ended when this record was written::
     FAIL  constrained  19 of 20 items passed, 1711 s
     FAIL  sdc          21 of 22 items passed, 1715 s
     PASS  mutants      2 of 2 items passed, 2775 s
+    FAIL  rtl          7 of 8 items passed, 3838 s
 
-The KLayout rule decks were still running 55 minutes into the run, with
-gatesim, rtl, structure, crossings, routing, antenna, power, ir, lvs, slack,
+The KLayout rule decks were still running 75 minutes into the run, with
+gatesim, structure, crossings, routing, antenna, power, ir, lvs, slack,
 clocks and electrical not yet reported. The failing item of each failed
 check, the verdict, the DRC and LVS counts, sign-off's IR drop and power,
 and the project's own checks that ``make signoff`` runs after it (clock

@@ -55,7 +55,7 @@ flow-27). Neither has been through the clock tree or routing yet.
 | release read latency | at most 4 cycles | 4 | 4fab979, bench run saturation of `make ci` (flow-13) |
 | sustained writes and reads | 1000 and 1000 per 1000 cycles | 1000 and 1000 | 4fab979, bench run saturation of `make ci` (flow-13) |
 | withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | 4fab979, `make ci` (flow-13) |
-| sign-off | SIGNOFF PASS | whole `signoff run` on the routed block (`make signoff`, run flow-26): lock, design, size, bench, coverage and mutants pass; placement, grid, equivalence, parasitics, corners, macros, exceptions, constrained and sdc fail, with the rest still running when this page was written (see run flow-26's record); the detailed router left 8,181 violations after four bounded rounds and 109 nets over the antenna limit | de299a0, flow-26 |
+| sign-off | SIGNOFF PASS | whole `signoff run` on the routed block (`make signoff`, run flow-26): lock, design, size, bench, coverage and mutants pass; placement, grid, equivalence, parasitics, corners, macros, exceptions, constrained, sdc and rtl fail, with the rest still running when this page was written (see run flow-26's record); the detailed router left 8,181 violations after four bounded rounds and 109 nets over the antenna limit | de299a0, flow-26 |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the eleven bench runs of `design.json` on the RTL.
