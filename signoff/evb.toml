@@ -38,6 +38,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# Register port bits that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "every register sits at a word address, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "the widest writable field is TIMEOUT bits 9..0, so bytes 2 and 3 of a write are never stored"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the block answers only OKAY or SLVERR, whose low bit is zero"
+
 # Latencies that the specification bounds, measured by the saturation run
 [[goal]]
 figure = "bench_max_bucket_decision_cycles"
@@ -50,7 +66,7 @@ max = 4
 # Clock-domain crossings of the source ports and the reset pins
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_src*.u_src_port.u_fifo.wr_gray_q*", "gen_src*.u_src_port.u_fifo.rd_gray_q*"]
+from = ["gen_src*.u_src_port.u_fifo.g_sync*.u_wr_gray_sync.d", "gen_src*.u_src_port.u_fifo.g_sync*.u_rd_gray_sync.d"]
 reason = "Gray-coded FIFO pointers, one bit changing per step, through two-flop synchronizers"
 
 [[crossing]]
