@@ -677,6 +677,12 @@ eight chains, each inside one clock domain: two on ``link_clk`` and six on
 are ``sg13g2_slgcp_1`` behind ``evb_clock_gate``, with ``scan_en`` on their
 test enable.
 
+The RTL ties ``scan_out`` low. The flow stitches the chains after global
+placement and puts an AND gate with ``scan_mode`` in place of each tie, so
+that ``scan_out`` stays low in functional mode as the interface requires. The
+routed block of run flow-26 had the last flop wired straight to the port, and
+the bench failed on its netlist for that reason.
+
 Clock tree
 ----------
 

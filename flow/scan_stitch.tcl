@@ -134,9 +134,10 @@ proc domain_chains {flops count dbu} {
   return $ordered
 }
 
-# Wire a chain: scan_in to the first SCD, each Q to the next SCD, the last Q to scan_out in place of
-# the RTL's tie, every SCE to scan_en.
-proc stitch {block chain scan_in scan_out enable_net} {
+# Wire a chain: scan_in to the first SCD, each Q to the next SCD, every SCE to scan_en. The last Q
+# reaches scan_out through an AND with scan_mode in place of the RTL's tie, because the
+# specification keeps scan_out low in functional mode.
+proc stitch {block chain scan_in scan_out enable_net mode_net gate_name} {
   set in_net [net_after_buffers [[$block findBTerm $scan_in] getNet]]
   set previous $in_net
   foreach flop $chain {
@@ -165,8 +166,15 @@ proc stitch {block chain scan_in scan_out enable_net} {
   if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
     utl::error FLW 811 "Scan: $scan_out is driven by [expr {$driver eq {} ? {nothing} : [[$driver getInst] getName]}], not by a tie cell"
   }
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $gate_name]
+  $gate setLocation {*}[[$driver getInst] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $mode_net
+  set gated [odb::dbNet_create $block ${gate_name}_x]
+  [$gate findITerm X] connect $gated
   $load disconnect
-  $load connect $previous
+  $load connect $gated
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
@@ -174,6 +182,7 @@ proc stitch {block chain scan_in scan_out enable_net} {
 }
 
 set enable_net [net_after_buffers [[$block findBTerm scan_en] getNet]]
+set mode_net [net_after_buffers [[$block findBTerm scan_mode] getNet]]
 set chains_of [dict create]
 foreach domain {core link} {
   set count [llength [lsearch -all $chain_domains $domain]]
@@ -193,7 +202,7 @@ for {set index 0} {$index < [llength $chain_domains]} {incr index} {
   if {[follower [lindex $chain end] $members] ne ""} {
     utl::error FLW 812 "Scan: chain $index would end on [[lindex $chain end] getName], which feeds one flip-flop alone"
   }
-  stitch $block $chain "scan_in\[$index\]" "scan_out\[$index\]" $enable_net
+  stitch $block $chain "scan_in\[$index\]" "scan_out\[$index\]" $enable_net $mode_net scan_out_gate_$index
   puts [format "Scan: chain %d on %s_clk, %d flip-flops, %s to %s" $index $domain [llength $chain] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
   puts $report "chain $index ${domain}_clk [llength $chain] scan_in\[$index\] scan_out\[$index\]"

@@ -258,7 +258,27 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Loads and ports that a net reaches through buffers, which placement repair inserts on the chains
+# Port that drives a net through buffers, if any
+proc source_port {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Loads and ports that a net reaches through buffers, which placement repair inserts on the chains,
+# and through the AND with scan_mode at each chain's end
 proc follow {net} {
   set loads {}
   set ports {}
@@ -273,7 +293,10 @@ proc follow {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      set mode_gate [expr {[string match sg13g2_and2_* $master] && [[$iterm getMTerm] getName] eq "A"
+        && [source_port [[$inst findITerm B] getNet]] eq "scan_mode"}]
+      if {[string match sg13g2_buf_* $master] || $mode_gate} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL"} {
           lappend queue $out
