@@ -752,8 +752,9 @@ Floorplan
      - data-in registers and hold queues, read capture flops, bank control
    * - center region
      - between bank 1 and bank 2
-     - lookup walk, descriptor state and order list, allocator, link table,
-       bucket table, release sequencer, the track bus repeaters
+     - lookup walk, descriptor state and order list, allocator, link table
+       (at mid-height, pins north), bucket table (at the top, pins south),
+       release sequencer, the track bus repeaters
    * - east region
      - about 190 um wide, middle band
      - track stage 2, register block, divider, ``axil_clk`` output
@@ -787,6 +788,15 @@ Metal5 (the straps stand 5.6 um apart and are 2.8 um wide), so only every
 fourth strap of each supply gets a stack. The straps of one supply are joined
 inside the macro. That leaves 89% of a bank's 784.5 um open, about 1,650
 Metal5 tracks.
+
+The link table stands at mid-height in the center region rather than at its
+bottom. At the bottom it blocked Metal1 to Metal4 over 400 of the region's
+875 um, so the vertical nets between the south band and the center, among
+them the trees of the 64 descriptors' gated clocks, had only the two gaps
+beside it. The tree added 2.8 m of global route there (10.3 m on the placed
+block, 13.1 m after the tree), and the hot spot at the table's north-west
+corner was what the rip-up rounds detoured around (runs flow-24 and flow-28).
+With the table at mid-height the placed block routes in 9.9 m.
 
 Note that OpenROAD's global router closes the top layer of its range over a
 macro that obstructs the layer below it. With Metal5 as the top layer it sees

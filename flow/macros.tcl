@@ -123,8 +123,11 @@ set above [expr {($core_ury - $band_top - $height) / 3.0}]
 place_on_grid $descriptor [expr {$core_llx + ($core_width - $width) / 2.0}] \
   [expr {$core_ury - $above - $height}]
 
-# Bucket table at the top of the centre region, pins south toward the lookup; link table at its
-# bottom, pins north toward the allocator. The middle height stays free for the track repeaters.
+# Bucket table at the top of the centre region, pins south toward the lookup. The link table sits
+# at mid-height with its pins north toward the allocator. At the bottom of the region it closed
+# Metal1 to Metal4 across half the centre's width, so every vertical net between the south band
+# and the centre went through the gaps beside it, and the trees of the descriptors' gated clocks
+# overflowed there.
 set bucket [lindex $bucket 0]
 orient_pins_toward $bucket south
 set box [$bucket getBBox]
@@ -136,4 +139,6 @@ set link [lindex $link 0]
 orient_pins_toward $link north
 set box [$link getBBox]
 set width [expr {double([$box getDX]) / $dbu}]
-place_on_grid $link [expr {$centre_left + ($centre - $width) / 2.0}] $band_bottom
+set height [expr {double([$box getDY]) / $dbu}]
+place_on_grid $link [expr {$centre_left + ($centre - $width) / 2.0}] \
+  [expr {$band_bottom + ($bank_height - $height) / 2.0}]
