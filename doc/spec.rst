@@ -796,7 +796,10 @@ them the trees of the 64 descriptors' gated clocks, had only the two gaps
 beside it. The tree added 2.8 m of global route there (10.3 m on the placed
 block, 13.1 m after the tree), and the hot spot at the table's north-west
 corner was what the rip-up rounds detoured around (runs flow-24 and flow-28).
-With the table at mid-height the placed block routes in 9.9 m.
+With the table at mid-height the placed block routes in 9.9 m, and 12.0 m
+after the tree, with fewer hold buffers (1,037 instead of 1,848). The tree
+still overflows, now at the pin faces of the descriptor and bucket tables,
+so the spread of each descriptor's gated flops is the next thing to address.
 
 Note that OpenROAD's global router closes the top layer of its range over a
 macro that obstructs the layer below it. With Metal5 as the top layer it sees
