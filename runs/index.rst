@@ -274,3 +274,21 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
      - not run
      - 
+   * - :doc:`flow-28 <flow-28-link-table>`
+     - de299a0 with the link table moved (scratch, 2 and 3 threads)
+     - tree stage, global routing alone
+     - -1.53 (with the tree, link table at mid-height)
+     - 
+     - +0.05 fast, +0.06 slow (with the tree)
+     - 182 tracks after thirty rounds (198 with the table at the bottom)
+     - not run
+     - 
+   * - :doc:`flow-30 <flow-30-ci>`
+     - 0057573 (CI target, 4 threads)
+     - placement
+     - -0.08
+     - -0.36
+     - 
+     - 
+     - not run
+     - 
