@@ -74,6 +74,30 @@ foreach inst [\$block getInsts] {
 dict for {driver count} \$drivers {
   puts "scan-sim: SCD driven by \$driver: \$count"
 }
+
+# The tree's buffers are taken out of the simulated netlist. With the kit's functional models each
+# one is a zero-delay step, so a leaf deep in the tree would take its neighbour's new value in the
+# same edge; hold is the timing checks' job, not this one's.
+set removed 0
+foreach inst [\$block getInsts] {
+  if {![regexp {^sg13g2_(buf|dlygate)} [[\$inst getMaster] getName]]} continue
+  set input [\$inst findITerm A]
+  set output [\$inst findITerm X]
+  if {\$input eq "NULL" || \$output eq "NULL"} continue
+  set in_net [\$input getNet]
+  set out_net [\$output getNet]
+  if {\$in_net eq "NULL" || \$out_net eq "NULL" || [\$out_net getSigType] ne "CLOCK"} continue
+  if {[llength [\$out_net getBTerms]]} continue
+  foreach iterm [\$out_net getITerms] {
+    if {\$iterm eq \$output} continue
+    \$iterm disconnect
+    \$iterm connect \$in_net
+  }
+  odb::dbInst_destroy \$inst
+  odb::dbNet_destroy \$out_net
+  incr removed
+}
+puts "scan-sim: \$removed clock tree buffers bypassed"
 write_verilog $work/evb_placed.v
 EOF
 openroad -exit -no_splash -threads 2 "$work"/write_netlist.tcl > "$work"/write_netlist.log 2>&1 ||
