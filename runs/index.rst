@@ -258,12 +258,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
    * - :doc:`flow-26 <flow-26-first-pass-routed>`
      - de299a0 from flow-24's global route
-     - GDS, whole sign-off run (still running at the record)
-     - -17.41 (routed, sign-off's tables)
-     - -24,414
-     - -1.21 slow, -1.05 fast (routed)
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - -17.41 (routed, sign-off)
+     - -24,290 (setup)
+     - -1.21 slow, -1.04 fast (routed)
      - 26 tracks after fifty rounds
-     - 8,181 router violations after four rounds
+     - 1,415 in the kit's decks; 7,772 by the router's checker; LVS 420 shorts
      - 
    * - :doc:`flow-27 <flow-27-ci>`
      - b1c3fc2 (CI target, 4 threads)
