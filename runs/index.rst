@@ -283,6 +283,15 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 182 tracks after thirty rounds (198 with the table at the bottom)
      - not run
      - 
+   * - :doc:`flow-29 <flow-29-moved-link-table>`
+     - 83c0a6f (clean clone)
+     - detailed routing (running at the record)
+     - -4.39 (global-route parasitics); -1.32 with the tree
+     - -3,347
+     - +0.05 fast, +0.06 slow (with the tree)
+     - none after thirty rounds
+     - 
+     - 
    * - :doc:`flow-30 <flow-30-ci>`
      - 0057573 (CI target, 4 threads)
      - placement

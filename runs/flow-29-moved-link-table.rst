@@ -1,0 +1,88 @@
+Run flow-29: the post-freeze RTL with the link table at mid-height
+=================================================================
+
+``make final`` at 8 threads on a fresh clone of commit 83c0a6f with an empty
+build folder: the two post-freeze RTL changes (commits 3054570 and b1c3fc2),
+the scan outputs gated with ``scan_mode`` and the link table at mid-height of
+the center region (run flow-28). Beside it ran run flow-26's sign-off, run
+flow-28's scratch sessions and run flow-30.
+
+Placement and tree
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - run flow-24 (commit c5fbb62)
+     - run flow-29
+   * - placed, ideal clocks, WNS
+     - -0.20 ns
+     - -0.08 ns (TNS -0.36 ns)
+   * - tree stage, before its setup repair
+     - 
+     - -3.27 ns
+   * - with the tree, after setup and hold repair
+     - -2.44 ns, TNS -389 ns
+     - -1.32 ns, TNS -105 ns
+   * - hold buffers (fast corner, then slow)
+     - 1,843 and 5
+     - 1,202 and none
+   * - hold with the tree, fast and slow
+     - +0.04 and +0.05 ns
+     - +0.05 and +0.06 ns
+
+Global routing
+--------------
+
+The stage took 61 minutes (79 in run flow-24). The rip-up rounds ended after
+thirty of the fifty allowed, with no overflow::
+
+    [INFO GRT-0096] Final congestion report:
+    Metal2          480259        276964           57.67%             0 /  0 /  0
+    Metal3          681942        403583           59.18%             0 /  0 /  0
+    Metal4          679425        233920           34.43%             0 /  0 /  0
+    Metal5          980290        393388           40.13%             0 /  0 /  0
+    Total          2821916       1307855           46.35%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 11692620 um
+
+Overflowing gcells were 221 after ten rounds, 24 after twenty and 1 after
+thirty (539, 215 and 28 at ten, thirty and fifty rounds in run flow-24). The
+antenna repair found 923 and then 91 violations and added 257 jumpers and 868
+diodes, and 28 nets were still over the ratio after it.
+
+Timing on the global routes, functional mode, slow corner setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - run flow-24
+     - run flow-29
+   * - WNS
+     - -10.07 ns
+     - -4.39 ns
+   * - TNS
+     - -7,694 ns
+     - -3,347 ns
+   * - failing setup endpoints
+     - 5,029
+     - 2,707
+   * - wire
+     - 13.42 m
+     - 11.69 m
+
+The worst setup paths now end in the allocator (``u_buffer.u_alloc.link_entries``
+and ``a_wdata``) and at ``u_lookup.desc_pages``, which the table's new place
+pulls apart; the worst recovery paths (-1.15 ns) end at the descriptors' reset
+pins. The stage's report of hold with both corners loaded (-3.22 ns, 765
+endpoints) was not read further, since each corner's hold belongs in a session
+of its own (run flow-16).
+
+Detailed routing
+----------------
+
+The first round was at 80% with 38,986 violations after 38 minutes (44,456 at
+80% in run flow-24), so an overflow-free global route alone does not make the
+detailed router's task small. The run was still in detailed routing, bounded
+at four rounds, when this record was written.
