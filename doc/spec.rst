@@ -681,7 +681,11 @@ The RTL ties ``scan_out`` low. The flow stitches the chains after global
 placement and puts an AND gate with ``scan_mode`` in place of each tie, so
 that ``scan_out`` stays low in functional mode as the interface requires. The
 routed block of run flow-26 had the last flop wired straight to the port, and
-the bench failed on its netlist for that reason.
+the bench failed on its netlist for that reason. The stitch also puts a
+buffer on each scan port that has none: the port buffering at the floorplan
+passes over the scan inputs, which have no load until the chains are
+stitched, and over ``scan_mode``, which then feeds only kept cells, and repair
+took the scan outputs' buffers off. These buffers are kept through repair.
 
 Clock tree
 ----------

@@ -181,6 +181,57 @@ proc stitch {block chain scan_in scan_out enable_net mode_net gate_name} {
   }
 }
 
+set ::kept_buffers {}
+
+# A buffer at a port that the port buffering at the floorplan left bare: the scan inputs had no load
+# then, and scan_mode fed only kept cells. It is kept through repair, which took the scan outputs'
+# buffers off once the AND gates held them constant in functional mode.
+proc buffer_port {block port_name} {
+  set bterm [$block findBTerm $port_name]
+  set net [$bterm getNet]
+  set name [string map {[ _ ] {}} $port_name]_port_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $inner
+  }
+  lappend ::kept_buffers $buffer
+  return $inner
+}
+
+proc port_is_buffered {block port_name} {
+  set iterms [[[$block findBTerm $port_name] getNet] getITerms]
+  if {![llength $iterms]} {
+    return 0
+  }
+  foreach iterm $iterms {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach index {0 1 2 3 4 5 6 7} {
+  if {![port_is_buffered $block "scan_in\[$index\]"]} {
+    buffer_port $block "scan_in\[$index\]"
+  }
+}
+if {![port_is_buffered $block scan_mode]} {
+  buffer_port $block scan_mode
+}
+
 set enable_net [net_after_buffers [[$block findBTerm scan_en] getNet]]
 set mode_net [net_after_buffers [[$block findBTerm scan_mode] getNet]]
 set chains_of [dict create]
@@ -212,5 +263,21 @@ for {set index 0} {$index < [llength $chain_domains]} {incr index} {
 }
 close $report
 
+foreach index {0 1 2 3 4 5 6 7} {
+  set port "scan_out\[$index\]"
+  if {[port_is_buffered $block $port]} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      lappend ::kept_buffers [$iterm getInst]
+    }
+  } else {
+    buffer_port $block $port
+  }
+}
+
 # Buffers that timing-driven placement inserted have no supply connections yet.
 global_connect
+
+# dont_touch only now, since global_connect passes over such cells
+foreach buffer $::kept_buffers {
+  $buffer setDoNotTouch 1
+}

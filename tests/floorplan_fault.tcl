@@ -24,6 +24,11 @@ odb::dbBox_create $pin $layer $x [[$block getDieArea] yMin] [expr {$x + $width}]
 # chain 3: its first flop's Q no longer reaches the next scan input
 set net [[$block findBTerm {scan_in[3]}] getNet]
 foreach iterm [$net getITerms] {
+  if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set net [[[$iterm getInst] findITerm X] getNet]
+  }
+}
+foreach iterm [$net getITerms] {
   if {[[$iterm getMTerm] getName] eq "SCD"} {
     set first [$iterm getInst]
   }
