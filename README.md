@@ -28,8 +28,9 @@ rip-up rounds cleared by long detours. The open items, each with its figure,
 are in `signoff/pending`, and run flow-26's record lists every failing check.
 
 Since then the scan outputs are gated with `scan_mode` (the gate-level bench
-failed on them), the sign-off configuration lists the register port's unused
-bits and the pointer crossings, and the link table stands at mid-height of
+failed on them), every scan port has a buffer, the sign-off configuration
+lists the register port's unused bits and the pointer crossings, and the
+link table stands at mid-height of
 the center region (run flow-28). With that floorplan and the post-freeze RTL,
 global routing ends with no overflow after thirty rounds, and setup on the
 global routes is -4.39 ns instead of -10.07 ns (run flow-29, commit 83c0a6f,
