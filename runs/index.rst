@@ -301,3 +301,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
      - not run
      - 
+   * - :doc:`flow-31 <flow-31-ci>`
+     - 9e75b8f (CI target, 4 threads)
+     - placement
+     - -0.08
+     - -0.36
+     - 
+     - 
+     - not run
+     - 
