@@ -23,15 +23,15 @@ whole `make signoff` on it (run flow-26, commit de299a0) ended with SIGNOFF
 FAIL: 7 checks pass, 11 fail and 12 are open. The largest misses are setup
 (-17.41 ns at the slow corner), the detailed router's leftovers (1,415
 violations in the kit's rule decks, 420 shorts in LVS) and hold (-1.21 ns).
-Their cause is global routing's overflow on that floorplan, which the
-rip-up rounds cleared by long detours. The open items, each with its figure,
+Setup and hold suffer from global routing's overflow on that floorplan,
+which the rip-up rounds cleared by long detours, and the DRC and LVS counts
+are what detailed routing left after four bounded rounds. The open items, each with its figure,
 are in `signoff/pending`, and run flow-26's record lists every failing check.
 
 Since then the scan outputs are gated with `scan_mode` (the gate-level bench
 failed on them), every scan port has a buffer, the sign-off configuration
 lists the register port's unused bits and the pointer crossings, and the
-link table stands at mid-height of
-the center region (run flow-28). With that floorplan and the post-freeze RTL,
+link table stands at mid-height of the center region (run flow-28). With that floorplan and the post-freeze RTL,
 global routing ends with no overflow after thirty rounds, and setup on the
 global routes is -4.39 ns instead of -10.07 ns (run flow-29, commit 83c0a6f,
 detailed routing still running when this page was written).
