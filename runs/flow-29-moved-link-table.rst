@@ -82,7 +82,18 @@ of its own (run flow-16).
 Detailed routing
 ----------------
 
-The first round was at 80% with 38,986 violations after 38 minutes (44,456 at
-80% in run flow-24), so an overflow-free global route alone does not make the
-detailed router's task small. The run was still in detailed routing, bounded
-at four rounds, when this record was written.
+Bounded at four rounds (0 to 3), at 8 threads. Round by round, against run
+flow-26::
+
+    round      run flow-26    run flow-29
+    0               82,964         72,178
+    1               40,928         35,523
+    2               39,191         33,192
+
+The first round took about an hour, twice run flow-24's, because scratch
+sessions of run flow-28 shared two of its eight cores for part of it. After
+round 2 the wire is 9.74 m (11.10 m routed in run flow-26), with 779,708 vias.
+The fourth round was at 80% with 13,468 violations after 34 minutes when this
+record was written. An overflow-free global route alone does not make the
+detailed router's task small: most of what is left sits on Metal2 and Metal3
+next to supply shapes, as in run flow-26.
