@@ -95,5 +95,6 @@ sessions of run flow-28 shared two of its eight cores for part of it. After
 round 2 the wire is 9.74 m (11.10 m routed in run flow-26), with 779,708 vias.
 The fourth round was at 80% with 13,468 violations after 34 minutes when this
 record was written. An overflow-free global route alone does not make the
-detailed router's task small: most of what is left sits on Metal2 and Metal3
-next to supply shapes, as in run flow-26.
+detailed router's task small. Where the violations lie was not read for this
+run. In run flow-26, 3,187 of the 7,772 left after four rounds lay in one
+window of the north band (x 450 to 720 um, y 1400 to 1520 um).
