@@ -122,8 +122,9 @@ What failed, check by check:
      - 13 of 17 items. The router's own checker: 7,772 violations (2,810 shorts
        and 1,852 spacing on Metal2, 1,411 shorts on Metal5), and 2,670 shorts
      - detailed routing bounded at four rounds. 3,187 of the 7,772 lie in one
-       window of the north band (x 450 to 720 um, y 1400 to 1520 um), among
-       the lookup's bucket flags. Only 117 of them touch a supply net
+       window of the north band (x 450 to 720 um, y 1400 to 1520 um), where
+       the LVS shorts name the lookup's bucket flags and walk hash. Only 209
+       of the 7,772 name a supply net
    * - drc
      - 9 of 12 items. 1,415 in the kit's decks: Metal2 space 1,117, Metal4
        space 138, Metal3 space 104, Metal2 width 24, Metal5 space 23 and 27
