@@ -89,12 +89,19 @@ flow-26::
     0               82,964         72,178
     1               40,928         35,523
     2               39,191         33,192
+    3                8,181          7,365
 
-The first round took about an hour, twice run flow-24's, because scratch
-sessions of run flow-28 shared two of its eight cores for part of it. After
-round 2 the wire is 9.74 m (11.10 m routed in run flow-26), with 779,708 vias.
-The fourth round was at 80% with 13,468 violations after 34 minutes when this
-record was written. An overflow-free global route alone does not make the
+The stage took 3 h 1 min. The first round took about an hour, twice run
+flow-24's, because scratch sessions of run flow-28 shared two of its eight
+cores for part of it, and the fourth 42 minutes. What the fourth round left::
+
+    Viol/Layer      Metal2   Via2 Metal3 Metal4 Metal5
+    Metal Spacing     1617      0    124    181     21
+    Recheck              2      0      0      0      0
+    Short             2953      1    734    587   1145
+
+The routed wire is 9.73 m (Metal2 2.00, Metal3 2.97, Metal4 1.87, Metal5
+2.89 m, none on TopMetal1 or TopMetal2), against 11.10 m in run flow-26. An overflow-free global route alone does not make the
 detailed router's task small. Where the violations lie was not read for this
 run. In run flow-26, 3,187 of the 7,772 left after four rounds lay in one
 window of the north band (x 450 to 720 um, y 1400 to 1520 um).

@@ -285,12 +285,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
    * - :doc:`flow-29 <flow-29-moved-link-table>`
      - 83c0a6f (clean clone)
-     - detailed routing, fourth round (running at the record)
+     - detailed routing, four rounds (final stage running at the record)
      - -4.39 (global-route parasitics); -1.32 with the tree
      - -3,347
      - +0.05 fast, +0.06 slow (with the tree)
      - none after thirty rounds
-     - 33,192 router violations after three rounds
+     - 7,365 router violations after four rounds
      - 
    * - :doc:`flow-30 <flow-30-ci>`
      - 0057573 (CI target, 4 threads)
