@@ -10,12 +10,12 @@ seven SRAM macros.
 
 ![Routed block](runs/evb_routed.png)
 
-The picture is the routed block of run flow-26 (commit de299a0), drawn from
+The picture is the routed block of run flow-29 (commit 83c0a6f), drawn from
 its GDS by `make picture-routed`: Metal2 (blue), Metal3 (green), Metal4
 (orange) and Metal5 (purple), which covers the rest. The four turned banks
 stand in the middle band with the track bus and the channel nets crossing
-them on Metal5, the descriptor table in the north band and the bucket and
-link tables between banks 1 and 2. The placed block of run flow-14 is in
+them on Metal5, the descriptor table in the north band, and the bucket
+table and, at mid-height, the link table between banks 1 and 2. The placed block of run flow-14 is in
 `runs/evb_placed.png`.
 
 **The block is not signed off.** The first full pass reached the GDS, and a
