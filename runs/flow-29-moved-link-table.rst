@@ -105,3 +105,78 @@ The routed wire is 9.73 m (Metal2 2.00, Metal3 2.97, Metal4 1.87, Metal5
 detailed router's task small. Where the violations lie was not read for this
 run. In run flow-26, 3,187 of the 7,772 left after four rounds lay in one
 window of the north band (x 450 to 720 um, y 1400 to 1520 um).
+
+Sign-off, without the rule decks
+--------------------------------
+
+``signoff run`` on the final database in the run's own clone, with every
+check but drc, mutants and rtl (``--only``, 12 jobs, its own ``--out``), 41
+minutes::
+
+    SIGNOFF FAIL evb (not signed off): 17 passed; failed: gatesim, power, ir;
+    open: routing, antenna, lvs, slack, clocks, electrical; not run: mutants,
+    rtl, frozen, drc, rebuilt, levels, faults, record
+
+Gatesim, power and ir fail only on their pending rows, which describe run
+flow-26: the gate-level bench now passes every test on the final netlist, so
+the scan output gates did what they were for. Structure, crossings, equiv,
+placement, grid, macros, corners, parasitics, sdc, constrained and exceptions
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run flow-26
+     - run flow-29
+   * - setup WNS, func, slow / typical / fast (ns)
+     - -17.41 / -6.58 / -0.70
+     - -11.29 / -2.62 / +1.75
+   * - setup endpoints missing, slow
+     - 6,085
+     - 5,505
+   * - hold WNS, slow / typical / fast (ns)
+     - -1.21 / -1.13 / -1.04
+     - -5.07 / -3.14 / -2.11
+   * - removal WNS, slow (ns)
+     - -0.43
+     - -3.00
+   * - shift setup, slow (ns)
+     - +13.15
+     - +18.65
+   * - power, workload activity
+     - not measured
+     - 107.3 mW (clock 41.4, sequential 32.3, combinational 19.8, macros 13.7)
+   * - static IR drop
+     - not measured
+     - 0.24% (2.9 mV)
+   * - router's checker / LVS shorts
+     - 7,772 / 420
+     - 6,961 / 354
+   * - nets over the antenna ratio
+     - 109
+     - 94
+   * - pins over slew / capacitance, slow
+     - 875 / 333
+     - 495 / 265
+   * - port register skew, core_clk, slow
+     - 1.57 ns
+     - 1.73 ns (one register)
+   * - die
+     - 2428.84 x 1518.03 um
+     - 2434.92 x 1521.83 um
+
+The worst setup path runs from ``ap_select`` to the allocator's
+``a_wdata``: a ``nand2_1`` drives 0.85 pF (6.8 ns) and an ``o21ai_1`` after
+it 4.9 ns. Nothing repairs such nets after global routing
+(``SKIP_INCREMENTAL_REPAIR``), and the link table's new place stretched the
+allocator's write data. The worst hold path ends at a scan input of
+``u_lookup.desc_head[17]``, whose clock comes late: the clock gate of
+descriptor 1's chain (``sg13g2_slgcp_1``) drives 0.89 pF with a 5.5 ns slew
+to the root buffer of its own tree, 3.2 ns and then 2.7 ns of delay. The same
+gate output is the worst capacitance pin, and the chain trees' sinks are the
+clock slew misses (442 sinks over 150 ps). The removal misses end at the
+descriptors' reset pins, behind a string of ``buf_1`` from placement.
+
+The kit's rule decks were not run on this block (about three hours in run
+flow-26), nor mutants and rtl, which do not depend on the layout.

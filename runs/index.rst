@@ -285,12 +285,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
    * - :doc:`flow-29 <flow-29-moved-link-table>`
      - 83c0a6f (clean clone)
-     - detailed routing, four rounds (final stage running at the record)
-     - -4.39 (global-route parasitics); -1.32 with the tree
-     - -3,347
-     - +0.05 fast, +0.06 slow (with the tree)
+     - GDS, sign-off without the rule decks (SIGNOFF FAIL)
+     - -11.29 (routed, sign-off); -4.39 on the global routes
+     - -11,180 (setup)
+     - -5.07 slow, -2.11 fast (routed)
      - none after thirty rounds
-     - 7,365 router violations after four rounds
+     - 6,961 by the router's checker; LVS 354 shorts; decks not run
      - 
    * - :doc:`flow-30 <flow-30-ci>`
      - 0057573 (CI target, 4 threads)
