@@ -189,16 +189,17 @@ views: final
 
 # clock insertion delay and skew at both corners, against the clock plan
 CLOCK_REPORT_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_REPORT_SPEF ?= $(RESULTS)/6_final.spef
 check-clocks:
 	@for corner in slow fast; do \
-	    EVB_ODB=$(CLOCK_REPORT_ODB) EVB_SDC=constraints/evb_func.sdc EVB_CORNER=$$corner \
+	    EVB_ODB=$(CLOCK_REPORT_ODB) EVB_SPEF=$(CLOCK_REPORT_SPEF) EVB_SDC=constraints/evb_func.sdc EVB_CORNER=$$corner \
 	        openroad -exit -no_splash -threads $(NUM_CORES) flow/report_clocks.tcl > $(REPORTS)/clocks_$$corner.txt 2>&1; \
 	    status=$$?; grep -v "^\[" $(REPORTS)/clocks_$$corner.txt; test $$status -eq 0 || exit 1; \
 	done
 
 # The same report must fail on the placed block, which has no tree and no early taps.
 check-clocks-fault: place
-	@if $(MAKE) --no-print-directory check-clocks CLOCK_REPORT_ODB=$(RESULTS)/3_place.odb > $(BUILD)/clocks_fault.log 2>&1; then \
+	@if $(MAKE) --no-print-directory check-clocks CLOCK_REPORT_ODB=$(RESULTS)/3_place.odb CLOCK_REPORT_SPEF= > $(BUILD)/clocks_fault.log 2>&1; then \
 	    echo "check-clocks: the placed block without a tree passed"; exit 1; fi
 	@grep -m3 "FAIL" $(BUILD)/clocks_fault.log | sed 's/^/check-clocks: placed block: /'
 
