@@ -32,9 +32,12 @@ Since then the scan outputs are gated with `scan_mode` (the gate-level bench
 failed on them), every scan port has a buffer, the sign-off configuration
 lists the register port's unused bits and the pointer crossings, and the
 link table stands at mid-height of the center region (run flow-28). With that floorplan and the post-freeze RTL,
-global routing ends with no overflow after thirty rounds, and setup on the
-global routes is -4.39 ns instead of -10.07 ns (run flow-29, commit 83c0a6f,
-detailed routing still running when this page was written).
+global routing ends with no overflow after thirty rounds. On that routed
+block (run flow-29, commit 83c0a6f) sign-off without the rule decks gives
+setup -11.29 ns instead of -17.41 ns, passes the gate-level bench, and
+measures 107.3 mW and a static IR drop of 0.24%. Hold got worse (-5.07 ns),
+behind descriptor clock gates that drive their trees over long wires, and
+nothing yet repairs long nets after global routing.
 
 The RTL is frozen at commit 4fab979. A later change to `rtl/` needs a reason
 from a report, a design review finding or a failing test. Two such changes
@@ -46,29 +49,30 @@ the reports). Run flow-29 is the first to take them through the clock tree
 
 ## Targets and measured results
 
-Routed figures are from the whole sign-off run of run flow-26 unless a row
-says otherwise.
+Routed figures are from sign-off: the whole run of run flow-26 (commit
+de299a0), and the run without the rule decks of run flow-29 (commit
+83c0a6f), which has the moved link table and the post-freeze RTL.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | routed: -17.41 ns WNS, TNS -24,290 ns (setup), 6,085 of 28,186 endpoints; -6.58 ns typical, -0.70 ns fast; recovery -3.94 ns on the core reset's tree (not met). Moved link table and post-freeze RTL: -4.39 ns on the global routes, -1.32 ns with the tree, -0.08 ns placed with ideal clocks | de299a0, flow-26; 83c0a6f, flow-29; 0057573, flow-30 |
-| hold, fast and slow corners | >= 0 | routed: -1.21 ns slow, -1.13 ns typical, -1.04 ns fast, worst at a scan input of the event walk (not met); with the tree, moved link table: +0.05 ns fast, +0.06 ns slow (1,202 hold buffers) | de299a0, flow-26; 83c0a6f, flow-29 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | routed: -11.29 ns WNS, TNS -11,180 ns, 5,505 of 28,374 endpoints; -2.62 ns typical, +1.75 ns fast; removal -3.00 ns on the descriptors' reset pins (not met). Whole run of flow-26: -17.41 ns, -6.58 ns typical, -0.70 ns fast. Flow-29 on the global routes -4.39 ns, with the tree -1.32 ns; placed with ideal clocks -0.08 ns | 83c0a6f, flow-29; de299a0, flow-26; 0057573, flow-30 |
+| hold, fast and slow corners | >= 0 | routed: -5.07 ns slow, -3.14 ns typical, -2.11 ns fast, worst at a scan input of `u_lookup.desc_head` behind a late descriptor clock gate (not met); flow-26: -1.21 ns slow, -1.04 ns fast; with the tree: +0.05 ns fast, +0.06 ns slow (1,202 hold buffers) | 83c0a6f, flow-29; de299a0, flow-26 |
 | link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | +8.11 ns and +5.12 ns after placement | 83c0a6f, flow-29 |
-| scan shift at 25 MHz | setup and hold met | routed: setup +13.15 ns slow; hold -1.21 ns slow, -1.04 ns fast (not met) | de299a0, flow-26 |
-| static IR drop | within 3% per rail | not measured by sign-off: its workload fails on the final netlist (scan_out); the flow's own analysis, slow corner, default activity: 1.37% VDD, 1.00% VSS | de299a0, flow-26 |
-| power | (no target; the workload's activity) | not measured by sign-off, as above; the flow's own estimate at default activity is 0.21 W | de299a0, flow-26 |
-| DRC and LVS | no violation (IHP: no waiver) | 1,415 violations in the kit's decks (Metal2 space 1,117), density not checked; LVS 420 shorts (not met) | de299a0, flow-26 |
-| outline | 1.6:1, long west to east | 1.600:1, die 2428.84 x 1518.03 um, core 2393.28 x 1477.98 um | de299a0, flow-26 |
+| scan shift at 25 MHz | setup and hold met | routed: setup +18.65 ns slow; hold -5.07 ns slow, -2.11 ns fast (not met) | 83c0a6f, flow-29 |
+| static IR drop | within 3% per rail | 0.24% (2.9 mV), sign-off's static analysis with the workload's activity (met); flow-26 was not measured, its workload failing at scan_out | 83c0a6f, flow-29 |
+| power | (no target; the workload's activity) | 107.3 mW: clock 41.4, sequential 32.3, combinational 19.8, macros 13.7 mW | 83c0a6f, flow-29 |
+| DRC and LVS | no violation (IHP: no waiver) | flow-26: 1,415 violations in the kit's decks (Metal2 space 1,117), density not checked, LVS 420 shorts; flow-29: decks not run, LVS 354 shorts, 6,961 by the router's checker (not met) | de299a0, flow-26; 83c0a6f, flow-29 |
+| outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um (flow-26: 2428.84 x 1518.03 um and 2393.28 x 1477.98 um) | 83c0a6f, flow-29 |
 | utilization at floorplan | 53% (synthesized cells and macros) | 53.2% | 0057573, flow-30 |
 | pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | 0057573, flow-30 |
-| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed: signal wire on Metal2 to Metal5 only (11.10 m, none on TopMetal1 or TopMetal2); the global router's range also names TopMetal1, at no capacity | de299a0, flow-26 |
-| cells | about 32,000 planned | 63,582 at synthesis (13,718 flip-flops, 350 clock gates), twice the plan | de299a0, flow-26 |
-| macro clock lead (design review R10) | about 0.7 ns ahead of the register tree | routed: 0.73 to 0.81 ns at the slow corner (`make check-clocks`), which fails on register skew (0.819 ns core_clk, 0.424 ns link_clk, against 0.4 ns) | de299a0, flow-26 |
+| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed: signal wire on Metal2 to Metal5 only (9.73 m, none on TopMetal1 or TopMetal2); the global router's range also names TopMetal1, at no capacity | 83c0a6f, flow-29 |
+| cells | about 32,000 planned | 63,949 at synthesis (13,812 scan flip-flops, 350 clock gates), twice the plan | 83c0a6f, flow-29 |
+| macro clock lead (design review R10) | about 0.7 ns ahead of the register tree | routed, with the SPEF: 0.60 to 1.04 ns at the slow corner, banks 0 and 1 over the 0.95 ns bound; register skew 5.16 ns core_clk, 0.435 ns link_clk, against 0.4 ns (`make check-clocks`, not met) | 83c0a6f, flow-29 |
 | bucket decision latency | at most 5 cycles | 5 | de299a0, sign-off bench (flow-26) |
 | release read latency | at most 4 cycles | 4 | de299a0, sign-off bench (flow-26) |
 | sustained writes and reads | 1000 and 1000 per 1000 cycles | 1000 and 1000 | de299a0, sign-off bench (flow-26) |
 | withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | 0057573, `make ci` (flow-30) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: lock, design, size, bench, coverage, mutants and goals pass; equiv, rtl, placement, macros, grid, corners, parasitics, sdc, constrained and exceptions fail only on stale pending rows (since removed), record on unrecorded figures; gatesim, structure, crossings, routing, antenna, power, ir, drc, lvs, slack, clocks and electrical are open | de299a0, flow-26 |
+| sign-off | SIGNOFF PASS | flow-26, whole run: SIGNOFF FAIL, with lock, design, size, bench, coverage, mutants and goals passing, ten checks failing only on stale pending rows (since removed), record on unrecorded figures, and gatesim, structure, crossings, routing, antenna, power, ir, drc, lvs, slack, clocks and electrical open. Flow-29 without drc, mutants and rtl: SIGNOFF FAIL, 17 pass, gatesim, power and ir fail only on rows written for flow-26, routing, antenna, lvs, slack, clocks and electrical open | de299a0, flow-26; 83c0a6f, flow-29 |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the eleven bench runs of `design.json` on the RTL.
