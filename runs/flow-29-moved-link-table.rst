@@ -180,3 +180,14 @@ descriptors' reset pins, behind a string of ``buf_1`` from placement.
 
 The kit's rule decks were not run on this block (about three hours in run
 flow-26), nor mutants and rtl, which do not depend on the layout.
+
+The project's own checks on the final database, run by hand with the scripts
+of commit 9466463:
+
+* ``make scan-sim`` passed: all eight chains shift with no mismatch (398 s of
+  simulation, 4,244 tree buffers and delay cells bypassed).
+* ``make check-clocks``, now reading the SPEF, failed: core_clk insertion
+  delay 2.63 to 7.79 ns (skew 5.16 ns, against 0.4 ns), link_clk skew
+  0.435 ns, and banks 0 and 1 lead the register mean by 1.04 ns (target
+  0.7 +- 0.25 ns). On placement estimates the same database had shown
+  0.842 ns of core_clk skew and every lead within target.
