@@ -107,7 +107,7 @@ other runs (run flow-30, commit 0057573).
 | `make route`, `make final` | detailed routing with fillers (bounded at four rounds, without antenna rounds, for the first full pass), final database, netlist, SPEF and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order (not yet run) |
 | `make signoff` | the whole `signoff run` on the final database, then the own checks below (over three hours, most of it in the kit's rule decks) |
-| `make check-clocks` | insertion delay and skew of every clock and the macro lead (`flow/report_clocks.tcl`); `make check-clocks-fault` shows it failing on the placed block |
+| `make check-clocks` | insertion delay and skew of every clock and the macro lead on the final database and its SPEF (`flow/report_clocks.tcl`); `make check-clocks-fault` shows it failing on the placed block |
 | `EVB_ODB=... openroad -exit flow/report_bank_tracks.tcl` | share of Metal5 left free across each macro by the power grid, and the nets that must cross each bank |
 | `make picture`, `make picture-routed` | the layout picture of the placed block, and of the routed block from the final GDS |
 | `make model` | Murphi models of the page and lookup protocols (outside CI) |
