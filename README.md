@@ -25,19 +25,20 @@ FAIL: 7 checks pass, 11 fail and 12 are open. The largest misses are setup
 violations in the kit's rule decks, 420 shorts in LVS) and hold (-1.21 ns).
 Setup and hold suffer from global routing's overflow on that floorplan,
 which the rip-up rounds cleared by long detours, and the DRC and LVS counts
-are what detailed routing left after four bounded rounds. The open items, each with its figure,
-are in `signoff/pending`, and run flow-26's record lists every failing check.
+are what detailed routing left after four bounded rounds. Run flow-26's
+record lists every failing check.
 
 Since then the scan outputs are gated with `scan_mode` (the gate-level bench
 failed on them), every scan port has a buffer, the sign-off configuration
 lists the register port's unused bits and the pointer crossings, and the
-link table stands at mid-height of the center region (run flow-28). With that floorplan and the post-freeze RTL,
-global routing ends with no overflow after thirty rounds. On that routed
+link table stands at mid-height of the center region (run flow-28). With
+that floorplan and the post-freeze RTL, global routing ends with no overflow after thirty rounds. On that routed
 block (run flow-29, commit 83c0a6f) sign-off without the rule decks gives
 setup -11.29 ns instead of -17.41 ns, passes the gate-level bench, and
 measures 107.3 mW and a static IR drop of 0.24%. Hold got worse (-5.07 ns),
 behind descriptor clock gates that drive their trees over long wires, and
-nothing yet repairs long nets after global routing.
+nothing yet repairs long nets after global routing. The open items, each
+with its figure from the latest routed block, are in `signoff/pending`.
 
 The RTL is frozen at commit 4fab979. A later change to `rtl/` needs a reason
 from a report, a design review finding or a failing test. Two such changes
