@@ -59,8 +59,11 @@ export MAX_ROUTING_LAYER = Metal5
 # 64 descriptors' flops that the L4 decision writes covered about 700 by 600 um (run flow-05), with
 # 4.5 ns of buffer trees and wire after the decision. At 0.80 connected logic clustered, but the
 # clock tree and hold buffers then moved every cell by 7 um on average in legalization (11% more
-# wire), and global routing overflowed over most of the logic (run flow-12).
-export PLACE_DENSITY = 0.70
+# wire), and global routing overflowed over most of the logic (run flow-12). At 0.70 the tree,
+# hold and repair buffers took the window between bank 1 and the link table from 70% to 78% and one
+# spot to 97%, where the detailed router left 3,929 violations (run flow-32), so placement now
+# leaves that room.
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -3,13 +3,13 @@
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-# Detailed routing is bounded at four rounds (0 to 3) for the first full pass, and the antenna
-# repair after it is left out, since each of its rounds routes again up to that bound. After fifty
-# rip-up rounds of global routing the first round still had 44,456 violations at 80% and took over
-# half an hour (run flow-24), so thirty rounds would take many hours. The diodes of the global-route
-# stage stay.
-set ::env(DETAILED_ROUTE_END_ITERATION) 3
-set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 1
+# Detailed routing runs sixteen rounds (0 to 15), then one antenna repair with its own routing
+# rounds. Four rounds left 6,976 violations in run flow-32 and the antenna rounds were out, with 112
+# nets over the ratio. The bound keeps a run that stops converging from taking the session, and the
+# rounds' counts in the log show whether it was still falling.
+set ::env(DETAILED_ROUTE_END_ITERATION) 15
+set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 0
+set ::env(MAX_REPAIR_ANTENNAS_ITER_DRT) 1
 
 # Detailed routing takes most of the run and has the machine to itself, so it gets twelve threads
 # whatever the other stages use. The count is fixed, since the router's result depends on it.

@@ -37,6 +37,7 @@ puts "hold before repair, $::env(EVB_CORNER) corner"
 report_worst_slack -min
 report_tns -min
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+source [file join [file dirname [info script]] clock_padding.tcl]
 detailed_placement
 estimate_parasitics -placement
 puts "after repair, $::env(EVB_CORNER) corner"
