@@ -85,6 +85,9 @@ Units
    * - ``evb_counters``
      - core
      - event, fragment and error counters, latency monitors
+   * - ``evb_event_counter``
+     - core
+     - one 32-bit status counter in four 8-bit segments
    * - ``evb_track_stage``
      - core
      - two flop stages on the 264-bit track-summary bus
@@ -594,10 +597,13 @@ cycle, so an append answered as chain in the release cycle is in it. The
 read engine then gets these in a release command, together with the event
 number, the enable mask and the timeout flag.
 
-A timeout scanner visits one descriptor a cycle and compares the time since
-its insertion, in ticks of 16 core cycles, with the timeout. The result is
-registered and sets the expired bit in the next cycle, but only if the
-descriptor is then still valid, open and not expired. An abort, release or
+A timeout scanner visits one descriptor a cycle. The descriptor's valid bit
+and insertion time are registered at the visit, the time since insertion, in
+ticks of 16 core cycles, is compared with the timeout in the next cycle, and
+that result is registered and sets the expired bit in the cycle after, but
+only if the descriptor is then still valid, open and not expired. A freed
+descriptor is held for at least seven cycles before it is inserted again, so
+a free after the visit always cancels the write. An abort, release or
 free landing in between cancels it, an abort in the cycle of the write wins
 over it (see Descriptors), and a descriptor inserted in between is
 not expired on that visit because it was free when it was compared. A visit
@@ -1003,9 +1009,10 @@ the ``aborts`` bench run sends seventy such aborts in a row. Its
 frontier, as the RTL did before the change in section RTL freeze, and the
 model then finds a listed event that is not after the frontier.
 
-Sign-off's mutation check catches 27 of its 30 mutants and all 20 control
-mutants with the bench. The three that survive change nothing at the ports
-in any legal use, so no test is written for them:
+Sign-off's mutation check catches 28 of its 30 mutants and all 20 control
+mutants with the bench on the RTL with the segmented counters. The two that
+survive, and a third that the draw on the earlier RTL gave, change nothing at
+the ports in any legal use, so no test is written for them:
 
 .. list-table::
    :header-rows: 1
@@ -1100,3 +1107,15 @@ the commit message names it.
        The last section of the ``resets_core`` run failed with ``event 050852
        released on its timeout 25 cycles after its first beat, below the 16
        ticks set`` (three of 120 rounds), and passes with the change.
+   * - the timeout scanner registers the visited descriptor's valid bit and
+       insertion time before the compare, so the expired bit is written two
+       cycles after the visit
+     - the worst setup path at placement of the merged RTL (run flow-34,
+       -7.18 ns) ran from the scanner's index through the 64-way select of
+       the insertion times (10.6 ns of 15.1 ns) and the compare into
+       ``scan_due``
+   * - each 32-bit status counter is built in four 8-bit segments, with the
+       upper segments stepped by registered all-ones flags
+     - the next setup paths at placement of run flow-34 (-5.19 ns into bit
+       30 of the fragment counter) were the counters' 32-bit increments, which
+       rippled through 28 cells spread over the block

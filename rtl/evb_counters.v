@@ -74,42 +74,88 @@ module evb_counters (
     end
 
     // counters
-    reg [31:0] events_sent_q;
-    reg [31:0] events_timeout_q;
-    reg [31:0] fragments_in_q;
-    reg [31:0] stragglers_sent_q;
-    reg [31:0] fragments_dropped_q;
-    reg [31:0] aborts_q;
-    reg [31:0] aborts_late_q;
-    reg [31:0] errors_q;
-    reg [31:0] words_written_q;
-    reg [31:0] words_read_q;
+    // A plain 32-bit increment rippled through cells spread over the block,
+    // 12.8 ns at placement, so each counter is built in segments.
+    wire [31:0] events_sent_q;
+    wire [31:0] events_timeout_q;
+    wire [31:0] fragments_in_q;
+    wire [31:0] stragglers_sent_q;
+    wire [31:0] fragments_dropped_q;
+    wire [31:0] aborts_q;
+    wire [31:0] aborts_late_q;
+    wire [31:0] errors_q;
+    wire [31:0] words_written_q;
+    wire [31:0] words_read_q;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            events_sent_q <= 32'd0;
-            events_timeout_q <= 32'd0;
-            fragments_in_q <= 32'd0;
-            stragglers_sent_q <= 32'd0;
-            fragments_dropped_q <= 32'd0;
-            aborts_q <= 32'd0;
-            aborts_late_q <= 32'd0;
-            errors_q <= 32'd0;
-            words_written_q <= 32'd0;
-            words_read_q <= 32'd0;
-        end else begin
-            events_sent_q <= events_sent_q + {31'd0, event_sent_q};
-            events_timeout_q <= events_timeout_q + {31'd0, event_timeout_q};
-            fragments_in_q <= fragments_in_q + {31'd0, fragment_in_q};
-            stragglers_sent_q <= stragglers_sent_q + {31'd0, straggler_sent_q};
-            fragments_dropped_q <= fragments_dropped_q + {28'd0, drop_add_q};
-            aborts_q <= aborts_q + {31'd0, abort_q};
-            aborts_late_q <= aborts_late_q + {31'd0, abort_late_q};
-            errors_q <= errors_q + {28'd0, error_add_q};
-            words_written_q <= words_written_q + {31'd0, word_written_q};
-            words_read_q <= words_read_q + {31'd0, word_read_q};
-        end
-    end
+    evb_event_counter u_events_sent (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .step (event_sent_q),
+        .count(events_sent_q)
+    );
+
+    evb_event_counter u_events_timeout (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .step (event_timeout_q),
+        .count(events_timeout_q)
+    );
+
+    evb_event_counter u_fragments_in (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .step (fragment_in_q),
+        .count(fragments_in_q)
+    );
+
+    evb_event_counter u_stragglers_sent (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .step (straggler_sent_q),
+        .count(stragglers_sent_q)
+    );
+
+    evb_event_counter #(.STEP_WIDTH(4)) u_fragments_dropped (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .step (drop_add_q),
+        .count(fragments_dropped_q)
+    );
+
+    evb_event_counter u_aborts (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .step (abort_q),
+        .count(aborts_q)
+    );
+
+    evb_event_counter u_aborts_late (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .step (abort_late_q),
+        .count(aborts_late_q)
+    );
+
+    evb_event_counter #(.STEP_WIDTH(4)) u_errors (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .step (error_add_q),
+        .count(errors_q)
+    );
+
+    evb_event_counter u_words_written (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .step (word_written_q),
+        .count(words_written_q)
+    );
+
+    evb_event_counter u_words_read (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .step (word_read_q),
+        .count(words_read_q)
+    );
 
     // latency monitors
     reg [3:0] decision_max_q;

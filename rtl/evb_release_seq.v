@@ -248,23 +248,44 @@ module evb_release_seq (
 
     assign tick_time = now;
 
-    // timeout compare at the visit
-    wire [9:0] scan_elapsed = now - desc_arrival[scan_index * 10 +: 10];
+    // visit: the arrival time and valid bit of one descriptor
+    // The 64-way select ran across the descriptor array (10.6 ns of the
+    // 15.1 ns path at placement), so it is registered ahead of the compare.
+    reg        visit_valid;
+    reg  [9:0] visit_arrival;
+    reg  [5:0] visit_desc;
 
-    // Valid is sampled with the compare to cancel the write for a descriptor
-    // that an insert fills between the visit and the write. It was free at the
-    // visit, and its new arrival time was never compared.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            visit_valid   <= 1'b0;
+            visit_arrival <= 10'd0;
+            visit_desc    <= 6'd0;
+        end else begin
+            visit_valid   <= desc_valid[scan_index];
+            visit_arrival <= desc_arrival[scan_index * 10 +: 10];
+            visit_desc    <= scan_index;
+        end
+    end
+
+    // timeout compare, a cycle after the visit
+    wire [9:0] scan_elapsed = now - visit_arrival;
+
+    // Valid is sampled at the visit to cancel the write for a descriptor that
+    // an insert fills between the visit and the write. It was free at the
+    // visit, and its new arrival time was never compared. A descriptor freed
+    // after the visit is held for at least seven cycles before it can be
+    // inserted again, so it is still free when the write lands.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scan_due  <= 1'b0;
             scan_desc <= 6'd0;
         end else begin
-            scan_due  <= desc_valid[scan_index] && (scan_elapsed >= timeout_ticks);
-            scan_desc <= scan_index;
+            scan_due  <= visit_valid && (scan_elapsed >= timeout_ticks);
+            scan_desc <= visit_desc;
         end
     end
 
-    // The write lands a cycle after the visit, so it is checked again against
+    // The write lands two cycles after the visit, so it is checked again against
     // the present valid, state and expired bits. An abort, release or free in
     // between cancels it, which matters most for an abort because there the
     // expired bit means retired.
