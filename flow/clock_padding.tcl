@@ -9,10 +9,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend padded [$inst getName]
+      lappend padded $inst
       break
     }
   }
 }
-set_placement_padding -instances [get_cells $padded] -left 2 -right 2
+# by database instance, since the names of the descriptors' cells hold escaped brackets that
+# get_cells reads as patterns
+foreach inst $padded {
+  dpl::set_padding_inst $inst 2 2
+}
 puts "clock_padding: [llength $padded] clock gates and tree buffers padded"

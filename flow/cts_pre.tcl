@@ -15,17 +15,44 @@ if {[llength $::evb_port_buffer_inputs] != 1} {
   error "cts_pre: expected the axil_clk port buffer alone on the reg_clk root"
 }
 
-# Clock gates beside their registers. Placement leaves a gate by its enable logic, up to 500 um from
-# the registers it clocks, and the tree builder puts the gated tree's root buffer at their centroid,
-# so the gate (sg13g2_slgcp_1, the kit's only size) drove that wire alone: 0.89 pF and a 5.5 ns slew
-# on the routed block of run flow-29, which clocked a descriptor's registers up to 5 ns late. Each
-# gate moves to the centroid of its registers, where the root buffer will stand, and the long wire
-# moves to the gate's clock input, which the parent tree drives.
+# Clock gates split into one copy for each group of up to eight registers, at the group's centroid.
+# One gate per descriptor clocked registers spread over 500 by 350 um behind a gated tree of its own.
+# The enable is checked at the gate's clock pin, which the gated tree put 1.5 to 2 ns ahead of the
+# registers (-2.1 ns at the status gates' enables with the tree of run flow-35), the 40 gates stood
+# at one spot in the middle of the array with the upper levels of their trees (run flow-32), and
+# the gated registers were clocked up to 5 ns late (run flow-29). A copy of the gate, with the same
+# clock, enable and test enable, now drives each group directly. The tree builder then reaches
+# every copy as a sink of the ungated tree, so a gated register is clocked one gate delay after
+# its ungated neighbours and its enable is checked one gate delay ahead of them.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set moved 0
-set moved_distance 0.0
-set largest_move 0.0
+set group_size 8
+
+# registers split across their longer side into groups of nearly equal size, up to eight each
+proc evb_split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$span_x >= $span_y ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set count [llength $sinks]
+  set groups [expr {($count + $size - 1) / $size}]
+  set half [expr {($count * (($groups + 1) / 2) + $groups - 1) / $groups}]
+  return [concat [evb_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [evb_split_sinks [lrange $sorted $half end] $size]]
+}
+
+set gates 0
+set copies 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
     continue
@@ -34,31 +61,52 @@ foreach inst [$block getInsts] {
   if {$gated_net eq "NULL"} {
     continue
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  set sinks 0
+  set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr sinks
+    lappend sinks [list $iterm $x $y]
   }
-  if {$sinks == 0} {
+  if {![llength $sinks]} {
     continue
   }
-  lassign [$inst getLocation] old_x old_y
-  set new_x [expr {round($sum_x / $sinks)}]
-  set new_y [expr {round($sum_y / $sinks)}]
-  set distance [expr {(abs($new_x - $old_x) + abs($new_y - $old_y)) / double($units)}]
-  set moved_distance [expr {$moved_distance + $distance}]
-  set largest_move [expr {max($largest_move, $distance)}]
-  $inst setLocation $new_x $new_y
-  incr moved
+  incr gates
+  set number 0
+  foreach group [evb_split_sinks $sinks $group_size] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$number == 0} {
+      $inst setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$number"]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_split$number"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr number
+  }
 }
-puts [format "cts_pre: %d clock gates moved to their registers' centroid, %.0f um on average, %.0f um at most" \
-  $moved [expr {$moved ? $moved_distance / $moved : 0.0}] $largest_move]
+puts "cts_pre: $gates clock gates, $copies copies added for groups of up to $group_size registers"
+global_connect
 detailed_placement
 check_placement
