@@ -251,9 +251,32 @@ module evb_release_seq (
     // visit: the arrival time and valid bit of one descriptor
     // The 64-way select ran across the descriptor array (10.6 ns of the
     // 15.1 ns path at placement), so it is registered ahead of the compare.
-    reg        visit_valid;
-    reg  [9:0] visit_arrival;
-    reg  [5:0] visit_desc;
+    // It is also an AND-OR over a one-hot copy of the index, whose bits can
+    // be placed by their descriptors, because a decoded index fanned out to
+    // all 640 inputs still took 10 ns with the clock tree (run flow-37).
+    reg  [63:0] scan_select;
+    reg         visit_valid;
+    reg  [9:0]  visit_arrival;
+    reg  [5:0]  visit_desc;
+    reg         select_valid;
+    reg  [9:0]  select_arrival;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            scan_select <= 64'd1;
+        else
+            scan_select <= {scan_select[62:0], scan_select[63]};
+    end
+
+    integer d;
+    always @* begin
+        select_valid   = 1'b0;
+        select_arrival = 10'd0;
+        for (d = 0; d < 64; d = d + 1) begin
+            select_valid   = select_valid | (desc_valid[d] & scan_select[d]);
+            select_arrival = select_arrival | (desc_arrival[d * 10 +: 10] & {10{scan_select[d]}});
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -261,10 +284,15 @@ module evb_release_seq (
             visit_arrival <= 10'd0;
             visit_desc    <= 6'd0;
         end else begin
-            visit_valid   <= desc_valid[scan_index];
-            visit_arrival <= desc_arrival[scan_index * 10 +: 10];
+            visit_valid   <= select_valid;
+            visit_arrival <= select_arrival;
             visit_desc    <= scan_index;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (rst_n)
+            assert (scan_select == (64'd1 << scan_index));
     end
 
     // timeout compare, a cycle after the visit
