@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SETTINGS = NUM_CORES=$(NUM_CORES) SRC_FIFO_DEPTH=$(SRC_FIFO_DEPTH)
 
-.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt route final views write-views check-views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim
+.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt route eco final views write-views check-views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim
 
 all: place
 
@@ -149,7 +149,7 @@ HOLD_REPAIR = PLATFORM_DIR=$(KIT_DIR) EVB_SDC_FILE=constraints/evb_func.sdc
 cts: place
 	@$(STAMP) $(STAMPS)/cts.sha256 $(RESULTS)/4_cts.odb "$(SETTINGS)" \
 	    $(STAMPS)/place.sha256 flow/config.mk $(SDC_FILES) flow/cts_pre.tcl flow/cts_post.tcl flow/clock_taps.tcl flow/clock_arrival.tcl \
-	    flow/hold_repair.tcl flow/clock_padding.tcl -- \
+	    flow/hold_repair.tcl -- \
 	    sh -c '$(ORFS) do-4_1_cts && \
 	        $(HOLD_REPAIR) EVB_CORNER=fast EVB_ODB_IN=$(RESULTS)/4_1_cts.odb EVB_ODB_OUT=$(RESULTS)/4_2_hold_fast.odb \
 	            openroad -exit -no_splash -threads $(NUM_CORES) flow/hold_repair.tcl > $(LOGS)/4_2_hold_fast.log 2>&1 && \
@@ -165,14 +165,20 @@ grt: cts
 	        grep -E "overflow|GRT-0096|^(tns|wns|worst slack)|Failing" $(LOGS)/5_1_grt.log | tee $(REPORTS)/grt_summary.txt'
 
 route: grt
-	@$(STAMP) $(STAMPS)/route.sha256 $(RESULTS)/5_route.odb "$(SETTINGS)" \
+	@$(STAMP) $(STAMPS)/route.sha256 $(RESULTS)/5_3_fillcell.odb "$(SETTINGS)" \
 	    $(STAMPS)/grt.sha256 flow/config.mk flow/fill_cells.tcl -- \
-	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# ECO on the routed block: repair on the extracted parasitics, then the changed nets routed again
+eco: route
+	@$(STAMP) $(STAMPS)/eco.sha256 $(RESULTS)/5_route.odb "$(SETTINGS)" \
+	    $(STAMPS)/route.sha256 flow/config.mk flow/eco.tcl -- \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # final database, netlist, SPEF and the merged GDS
-final: route
+final: eco
 	@$(STAMP) $(STAMPS)/final.sha256 $(RESULTS)/6_final.gds "$(SETTINGS)" \
-	    $(STAMPS)/route.sha256 flow/config.mk -- \
+	    $(STAMPS)/eco.sha256 flow/config.mk -- \
 	    $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views of the final database, built by write-views from VIEWS_FROM (the flow's results by

@@ -24,7 +24,6 @@ report_worst_slack -min
 # 700 iterations and then moved little, at about a minute for each hundred.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations 800 -match_cell_footprint
-source [file join [file dirname [info script]] clock_padding.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 # ECO on the routed block: repair on the extracted wires, then legalize and route the changed nets
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_routed.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -82,7 +82,7 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
 set_thread_count 12
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 15 -verbose 1
-if {[repair_antennas]} {
+if {[repair_antennas -allow_congestion]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 15 -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

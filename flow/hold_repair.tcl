@@ -20,7 +20,7 @@ unset_case_analysis [get_ports scan_en]
 set kept_nets 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} continue
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   foreach iterm [$net getITerms] {
     if {[[$iterm getInst] isDoNotTouch]} {
       $net setDoNotTouch 1
@@ -37,7 +37,6 @@ puts "hold before repair, $::env(EVB_CORNER) corner"
 report_worst_slack -min
 report_tns -min
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
-source [file join [file dirname [info script]] clock_padding.tcl]
 detailed_placement
 estimate_parasitics -placement
 puts "after repair, $::env(EVB_CORNER) corner"
