@@ -799,6 +799,20 @@ script, because the stock tree balances every sink to one insertion delay:
   the register block's flops see their edge at the ``core_clk`` mean. The
   mux's ``scan_mode`` input is moved to match, for the shift mode.
 
+Each descriptor has four clock gates (status, chain, identity and tail), and
+every other gate of the block serves a few registers too. A descriptor's
+registers are written from shared buses and so lie spread over the
+descriptor array, up to 500 by 350 um. With one gate each, the gate drove a
+gated tree of its own, its enable was checked at the gate's clock pin up to
+2 ns ahead of its registers, and the gates and the upper levels of their 40
+trees all stood near the middle of the array (runs flow-29 and flow-32).
+Before the tree is built, the flow therefore splits the registers of each
+gate into groups of up to eight by repeated halving across the longer side
+and puts one copy of the gate, with the same clock, enable and test enable,
+at the centroid of each group. The 350 gates of the RTL become about 1,310,
+each driving four to eight registers, and the builder reaches every copy from
+the ungated tree.
+
 The builder skips a net that already drives a buffer, which the ``axil_clk``
 port buffer on the clock mux's output is, so that buffer is taken off the net
 while the tree is built and put back on the root afterwards. Otherwise the

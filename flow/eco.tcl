@@ -80,7 +80,7 @@ foreach net [$block getNets] {
 puts "eco: $touched nets routed again"
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
-set_thread_count 12
+set_thread_count 8
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 15 -verbose 1
 if {[repair_antennas -allow_congestion]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 15 -verbose 1
