@@ -165,20 +165,21 @@ grt: cts
 	        grep -E "overflow|GRT-0096|^(tns|wns|worst slack)|Failing" $(LOGS)/5_1_grt.log | tee $(REPORTS)/grt_summary.txt'
 
 route: grt
-	@$(STAMP) $(STAMPS)/route.sha256 $(RESULTS)/5_3_fillcell.odb "$(SETTINGS)" \
+	@$(STAMP) $(STAMPS)/route.sha256 $(RESULTS)/5_route.odb "$(SETTINGS)" \
 	    $(STAMPS)/grt.sha256 flow/config.mk flow/fill_cells.tcl -- \
-	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed block: repair on the extracted parasitics, then the changed nets routed again
+# (5_4_eco.odb; not yet part of the chain to the final stage)
 eco: route
-	@$(STAMP) $(STAMPS)/eco.sha256 $(RESULTS)/5_route.odb "$(SETTINGS)" \
+	@$(STAMP) $(STAMPS)/eco.sha256 $(RESULTS)/5_4_eco.odb "$(SETTINGS)" \
 	    $(STAMPS)/route.sha256 flow/config.mk flow/eco.tcl -- \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # final database, netlist, SPEF and the merged GDS
-final: eco
+final: route
 	@$(STAMP) $(STAMPS)/final.sha256 $(RESULTS)/6_final.gds "$(SETTINGS)" \
-	    $(STAMPS)/eco.sha256 flow/config.mk -- \
+	    $(STAMPS)/route.sha256 flow/config.mk -- \
 	    $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views of the final database, built by write-views from VIEWS_FROM (the flow's results by

@@ -1,6 +1,6 @@
 # ECO on the routed block: repair on the extracted wires, then legalize and route the changed nets
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -97,4 +97,4 @@ report_wns
 report_tns
 report_worst_slack -min
 puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
