@@ -51,6 +51,25 @@ if {$unclocked > 0} {
   set status 1
 }
 
+# link_clk at each source's registers, for the integration notes
+puts ""
+puts "link_clk at each source's registers (ns)"
+set sources [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  if {![regexp {^gen_src\[([0-7])\]\.} [get_full_name [$pin instance]] -> source]} {
+    continue
+  }
+  set found [evb_pin_latency $pin]
+  if {$found ne "" && [lindex $found 0] eq "link_clk"} {
+    dict lappend sources $source [lindex $found 1]
+  }
+}
+foreach source [lsort [dict keys $sources]] {
+  set values [dict get $sources $source]
+  puts [format "source %s %5d sinks min %7.3f mean %7.3f max %7.3f" $source [llength $values] \
+    [tcl::mathfunc::min {*}$values] [evb_mean $values] [tcl::mathfunc::max {*}$values]]
+}
+
 # macros ahead of the core_clk registers
 if {![dict exists $means core_clk]} {
   puts "FAIL no core_clk register found"
