@@ -12,6 +12,16 @@ report_wns
 report_tns
 report_worst_slack -min
 
+# The supplies lose any dont_touch. The hold repair marked every port net into a kept scan
+# buffer, and that took in VSS, so the repair here stopped when it removed a buffer
+# ([ERROR ODB-0372] Attempt to disconnect iterm place36223/VSS of dont_touch net VSS, run flow-36).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    puts "grt_pre: dont_touch taken off supply net [$net getName]"
+  }
+}
+
 # The clock nets lose the tree's non-default rule. With it, each time the rip-up rounds ended with
 # overflow, the router dropped the rule on a few clock nets and began another set of rounds, four
 # sets of ten in half an hour in the first full pass, with no end in sight.
