@@ -11,9 +11,9 @@ set ::env(DETAILED_ROUTE_END_ITERATION) 15
 set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 0
 set ::env(MAX_REPAIR_ANTENNAS_ITER_DRT) 1
 
-# Detailed routing takes most of the run and has the machine to itself, so it gets twelve threads
-# whatever the other stages use. The count is fixed, since the router's result depends on it.
-set_thread_count 12
+# Detailed routing shares the machine with a second run here, so it gets six threads whatever the
+# other stages use. The count is fixed, since the router's result depends on it.
+set_thread_count 6
 
 # The repair reroutes its diodes' nets in the global router, which must keep any overflow left there
 # (see flow/grt_pre.tcl).
