@@ -3,17 +3,17 @@
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-# Detailed routing runs sixteen rounds (0 to 15), then one antenna repair with its own routing
+# Detailed routing runs twelve rounds (0 to 11), then one antenna repair with its own routing
 # rounds. Four rounds left 6,976 violations in run flow-32 and the antenna rounds were out, with 112
 # nets over the ratio. The bound keeps a run that stops converging from taking the session, and the
 # rounds' counts in the log show whether it was still falling.
-set ::env(DETAILED_ROUTE_END_ITERATION) 15
+set ::env(DETAILED_ROUTE_END_ITERATION) 11
 set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 0
 set ::env(MAX_REPAIR_ANTENNAS_ITER_DRT) 1
 
-# Detailed routing shares the machine with a second run here, so it gets six threads whatever the
-# other stages use. The count is fixed, since the router's result depends on it.
-set_thread_count 6
+# Detailed routing takes most of the run and has the machine to itself, so it gets twelve threads
+# whatever the other stages use. The count is fixed, since the router's result depends on it.
+set_thread_count 12
 
 # The repair reroutes its diodes' nets in the global router, which must keep any overflow left there
 # (see flow/grt_pre.tcl).
