@@ -3,13 +3,12 @@
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-# Detailed routing runs twelve rounds (0 to 11), then one antenna repair with its own routing
-# rounds. Four rounds left 6,976 violations in run flow-32 and the antenna rounds were out, with 112
-# nets over the ratio. The bound keeps a run that stops converging from taking the session, and the
-# rounds' counts in the log show whether it was still falling.
+# Detailed routing runs twelve rounds (0 to 11). Four rounds left 6,976 violations in run flow-32,
+# and twelve left 778 in run flow-36. The antenna round after it is left out again, because its
+# diodes find no room once the fillers stand: it stopped run flow-36 with [ERROR DPL-0036] Detailed
+# placement failed, for 91 nets over the ratio.
 set ::env(DETAILED_ROUTE_END_ITERATION) 11
-set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 0
-set ::env(MAX_REPAIR_ANTENNAS_ITER_DRT) 1
+set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 1
 
 # Detailed routing takes most of the run and has the machine to itself, so it gets twelve threads
 # whatever the other stages use. The count is fixed, since the router's result depends on it.
