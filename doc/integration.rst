@@ -7,9 +7,10 @@ handed over as a flat hard block on IHP SG13G2, a rectangle of 2434.92 by
 hub's floorplan, clock tree, grid and timing see it through the views that
 ``make views`` writes, listed at the end of this page.
 
-Some figures can only be read from the final database. They are marked
-[measured] here, and [run] stands for the run that measured them, until a final
-database passes the views check.
+Some figures can only be read from the final database. They come from the
+routed block of run flow-36 (commit 871cbe6), whose views pass the views
+check. That block is not signed off, so the figures will move with the
+closing run.
 
 Pins
 ----
@@ -110,8 +111,8 @@ The block takes ``core_clk`` and ``link_clk`` and drives ``axil_clk``.
    * - ``core_clk``
      - south, x 1216.32
      - 8.5 ns
-     - [measured] ns
-     - [measured] ns
+     - 2.980 ns
+     - 1.374 ns
    * - ``link_clk``
      - north, x 1216.32
      - 24.95 ns, asynchronous to ``core_clk``
@@ -123,7 +124,7 @@ The block takes ``core_clk`` and ``link_clk`` and drives ``axil_clk``.
      - its phase, below
      -
 
-The figures are from the final database of [run]. The insertion delay is the
+The figures are from the final database of run flow-36. The insertion delay is the
 mean arrival of the clock's rising edge at the block's registers, counted from
 the pin, as ``make check-clocks`` reports it. The Liberty models also carry
 the tree's delay as clock-tree arcs. Every port
@@ -147,36 +148,35 @@ slices, so its arrival differs from slice to slice:
      - ``link_clk`` at its registers, slow
      - fast
    * - 0
-     - [measured] ns
-     - [measured] ns
+     - 2.173 ns
+     - 1.071 ns
    * - 1
-     - [measured] ns
-     - [measured] ns
+     - 2.313 ns
+     - 1.082 ns
    * - 2
-     - [measured] ns
-     - [measured] ns
+     - 2.165 ns
+     - 1.050 ns
    * - 3
-     - [measured] ns
-     - [measured] ns
+     - 2.477 ns
+     - 1.154 ns
    * - 4
-     - [measured] ns
-     - [measured] ns
+     - 2.369 ns
+     - 1.210 ns
    * - 5
-     - [measured] ns
-     - [measured] ns
+     - 2.689 ns
+     - 1.262 ns
    * - 6
-     - [measured] ns
-     - [measured] ns
+     - 2.122 ns
+     - 1.022 ns
    * - 7
-     - [measured] ns
-     - [measured] ns
+     - 2.208 ns
+     - 1.055 ns
 
 ``axil_clk`` is ``reg_clk`` taken from the divider's clock mux to the east edge
 through its port buffer. ``reg_clk`` is ``core_clk`` divided by two by a flop on
 ``core_clk``, so every rising edge of ``axil_clk`` follows a rising edge of
-``core_clk``. At the pin, ``axil_clk`` rises [measured] ns (slow) and
-[measured] ns (fast) after ``reg_clk`` reaches the register block's flops
-([run]). The SDC bounds this delay by timing ``axil_clk`` as data against
+``core_clk``. Its delay from ``reg_clk`` at the register block's flops to the
+pin has not yet been read from a final database. The SDC bounds this delay by timing ``axil_clk`` as data against
 ``reg_clk`` with the 6.0 ns AXI4-Lite budget. ``axil_clk`` stays low while
 ``core_rst_n`` is low, and is ``core_clk`` itself while ``scan_mode`` is high.
 
@@ -318,8 +318,10 @@ the ``trk_out`` registers. The specification places the first stage in the
 west column next to the ``trk_in`` pins and the second in the east region next
 to ``trk_out``, with one repeater stage in the center region. The flow does
 not hold the first stage in the west column, so its place is read from the
-final database: stage 1 at x [measured] um and stage 2 at x [measured] um
-([run]). On its way from the west pins to the east region the bus crosses the
+final database. In run flow-36 both stages lie in the east region: stage 1
+between x 2182.6 and 2403.8 um and stage 2 between x 2217.1 and 2415.4 um, so
+the input path from the west pins crosses the block in the cycle before stage
+1. On its way from the west pins to the east region the bus crosses the
 four bank strips on Metal5.
 
 Straggler stream backpressure
@@ -359,8 +361,8 @@ for example with straps that meet them at the west and east edges.
 
 Sign-off measures the block's static drop with the workload's activity and
 with every TopMetal2 supply pin held at the supply along its length:
-[measured]% on ``VDD`` and [measured]% on ``VSS`` ([run]). The routed block of
-run flow-29 measured 0.24% (2.9 mV). The hub's limit of 3% per rail covers its own grid
+0.21% on ``VDD`` (2.47 mV) and 0.18% on ``VSS`` (2.12 mV) on run flow-36. The
+routed block of run flow-29 measured 0.24% (2.9 mV). The hub's limit of 3% per rail covers its own grid
 and the block together, because their drops add. The hub's grid may therefore
 drop at most 3% less the block's figure on the way to the block's pins.
 
@@ -419,6 +421,13 @@ both netlists and the pin order, the pin order at the LEF's pin shapes, the
 GDS's extent equal to the LEF's size, every SRAM of the netlist merged in the
 GDS, and the withdrawn RM_IHPSG13_1P_1024x64_c2_bm_bist named in no view. It
 then shows that it fails on a copy whose slow Liberty model lacks a port.
+
+On run flow-36's final database the views check passed, and failed as it
+must on the damaged copy (``FAIL Liberty slow: 1 ports missing against the
+LEF, first abort_ready``). The sizes there were: GDS 140.6 MB, LEF 158 kB,
+each Liberty model 706 kB, each SPEF 129.8 MB, the netlist 13.7 MB without
+physical cells and 29.1 MB with them, each SDC 422 kB and the pin order 51 kB
+(988 pins: 154 north, 198 south, 264 west, 372 east).
 
 Views of another run's final database are written with
 ``make write-views check-views VIEWS_FROM=<results folder>``, which reads

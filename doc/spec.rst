@@ -1133,3 +1133,9 @@ the commit message names it.
      - the next setup paths at placement of run flow-34 (-5.19 ns into bit
        30 of the fragment counter) were the counters' 32-bit increments, which
        rippled through 28 cells spread over the block
+   * - the scanner's select is an AND-OR over a one-hot copy of its index
+       (``scan_select``, which an assertion in the RTL compares with the
+       decoded index)
+     - the worst setup path with the tree in run flow-37 (-3.80 ns) still ran
+       through the decoded select into ``visit_arrival``, 10 ns from the index
+       register, whose copies fanned out to all 640 inputs across the array

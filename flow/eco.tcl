@@ -7,16 +7,20 @@ set_propagated_clock [all_clocks]
 # Scan enable stays free, as in the tree stage, so that shift hops keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 
-# extracted parasitics of the routed block
+# extraction and timing, before and after the repair
+proc evb_extract_and_report {point} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_$point.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco_$point.spef
+  puts "eco: $point the repair"
+  report_wns
+  report_tns
+  report_worst_slack -min
+  puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-puts "eco: before the repair"
-report_wns
-report_tns
-report_worst_slack -min
-puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+evb_extract_and_report before
 
 # connections and places before the repair
 set connections [dict create]
@@ -89,12 +93,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-puts "eco: after the repair"
-report_wns
-report_tns
-report_worst_slack -min
-puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+evb_extract_and_report after
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

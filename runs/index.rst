@@ -328,3 +328,48 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 167,475
      - not run
      - 
+   * - :doc:`flow-34 <flow-34-merged-rtl>`
+     - 15a897a (merged RTL, flow of run flow-32; stopped)
+     - tree
+     - -7.18 (placed)
+     - -188.56
+     - 
+     - 
+     - not run
+     - 
+   * - :doc:`flow-35 <flow-35-density>`
+     - a13c434 (density 0.60, clock cell padding)
+     - tree, then global-route layer trial
+     - -1.33
+     - -73.37
+     - met at both corners
+     - 8 (flow's adjustments), 2,749 (0.55 / 0.40 / 0.15 / 0.15)
+     - not run
+     - 
+   * - :doc:`flow-36 <flow-36-rtl-fixes>`
+     - 871cbe6 (scanner and counter fixes, density 0.60, gates at the centroid)
+     - GDS, sign-off without drc, mutants, rtl
+     - -6.19
+     - -4,357
+     - -0.37 slow, -0.37 fast (routed)
+     - 16
+     - 778 (router's checker); LVS 51 shorts; decks not run
+     - 1,810,900
+   * - :doc:`flow-37 <flow-37-gate-split>`
+     - 14f0047 (clock gates split; stopped)
+     - tree, global route stopped
+     - -3.80
+     - -268.56
+     - met at both corners
+     - 
+     - not run
+     - 
+   * - :doc:`flow-38 <flow-38-gate-split-one-hot>`
+     - 1cb8a40 (gate split, one-hot scanner select, no padding)
+     - global route
+     - -9.74 (global routes, end of stage)
+     - -1,408.26
+     - -2.16 (global routes)
+     - 84
+     - not run
+     - 
