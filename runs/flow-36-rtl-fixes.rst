@@ -52,8 +52,8 @@ and 12.28 m of wire. Repair on the global routes:
      - -3.66
      - -3,113.18
    * - after setup repair, 1,500 moves
-     - -2.65
-     - -748
+     - -2.63
+     - -616.9
    * - end of stage, after the antenna diodes and the incremental reroutes
      - -3.45
      - -1,052.85
@@ -62,8 +62,8 @@ At the end of the stage 1,784 endpoints failed setup and 420 hold (-2.15 ns
 at the fast corner), with 96 slew, 11 capacitance and 37 fanout
 violations. The repair stopped at the status gate enables, which are checked
 at the gate's clock pin ahead of the registers that the gated tree clocks.
-The block went on to detailed routing regardless, as the one routed block
-of this session.
+The block went on to detailed routing regardless, so that these runs had
+one routed block.
 
 Detailed routing
 ----------------

@@ -69,6 +69,6 @@ driving 0.339 pF with a 4.3 ns slew, and 239 slew, 44 capacitance and 52
 fanout violations. The worst path runs from the free pick through the
 64-way select of the descriptors' bucket hashes into ``u_lookup.free_hash``,
 the same kind of array-wide select as the scanner's. The block was not
-routed in this session; the repair after the last incremental reroute,
+routed yet; the repair after the last incremental reroute,
 the congestion of the split gates' nets and the free pick's select are the
 next things to address.

@@ -15,8 +15,9 @@ its database by `make picture-routed`: the macros in grey, the standard
 cells coloured by unit (ports, lookup and descriptors, allocator, write
 steering, read path, track stage, register block) and the routing left out.
 
-**The block is not signed off.** Run flow-36 is the routed block of the RTL
-as it stands. Sign-off without the rule decks, the mutants and the rtl check
+**The block is not signed off.** Run flow-36 is the latest routed block. Its
+RTL lacks only the one-hot select of the timeout scanner, and its flow has
+the clock gates at their registers' centroid instead of split. Sign-off without the rule decks, the mutants and the rtl check
 gave SIGNOFF PARTIAL with 20 checks passing (among them equiv, gatesim, crossings, structure, power and ir) and routing, antenna, lvs, slack, clocks, electrical and record open. Setup misses by 6.19 ns at the slow corner (4,206 endpoints) and only 0.45 ns at the typical one, hold by 0.37 ns, and the detailed router leaves 778 violations, most of them Metal5 shorts over bank 1, with 51 shorts in LVS and 91 antenna nets. The rule decks were not run on it. The open items, each with its figure, are in
 `signoff/pending`.
 
@@ -37,13 +38,15 @@ This round of work changed the following, each with its run record in `runs/`:
   cost up to 2.7 ns.
 - The hold repair no longer marks the supplies dont_touch, which had stopped
   the repair on the global routes (ODB-0372, run flow-36).
-- Detailed routing runs more rounds with one antenna round, and a scripted
-  ECO stage (`make eco`) is written but has not run yet.
+- Detailed routing runs twelve rounds instead of four (778 violations left
+  instead of 6,976). The antenna round after it found no room for its diodes
+  beside the fillers (DPL-0036) and is left out again. A scripted ECO stage
+  (`make eco`) is written but has not run yet.
 - A trial of larger global-route layer adjustments on Metal2 and Metal3
   overflowed (run flow-35), so the flow keeps its own.
 
 Run flow-38, which carries every change above, reached the global routes:
--0.19 ns placed, -1.73 ns with the tree and hold met, but -9.74 ns at the end of global routing, where the incremental reroutes after each repair and after the 893 antenna diodes put repaired nets back on long detours (84 overflowing gcells). It was not routed in this session. The commit at the head of
+-0.19 ns placed, -1.73 ns with the tree and hold met, but -9.74 ns at the end of global routing, where the incremental reroutes after each repair and after the 893 antenna diodes put repaired nets back on long detours (84 overflowing gcells). It has not been routed yet. The commit at the head of
 `main` is that flow, so `make final` from a clean checkout builds run
 flow-38's block, not run flow-36's.
 
