@@ -18,7 +18,11 @@ steering, read path, track stage, register block) and the routing left out.
 **The block is not signed off.** Run flow-36 is the latest routed block. Its
 RTL lacks only the one-hot select of the timeout scanner, and its flow has
 the clock gates at their registers' centroid instead of split. Sign-off without the rule decks, the mutants and the rtl check
-gave SIGNOFF PARTIAL with 20 checks passing (among them equiv, gatesim, crossings, structure, power and ir) and routing, antenna, lvs, slack, clocks, electrical and record open. Setup misses by 6.19 ns at the slow corner (4,206 endpoints) and only 0.45 ns at the typical one, hold by 0.37 ns, and the detailed router leaves 778 violations, most of them Metal5 shorts over bank 1, with 51 shorts in LVS and 91 antenna nets. The rule decks were not run on it. The open items, each with its figure, are in
+gave SIGNOFF PARTIAL with 20 checks passing (among them equiv, gatesim, crossings, structure, power and ir) and routing, antenna, lvs, slack, clocks, electrical and record open. Setup misses by 6.19 ns at the slow corner (4,206 endpoints) and only 0.45 ns at the typical one, hold by 0.37 ns, and the detailed router leaves 778 violations, most of them Metal5 shorts over bank 1, with 51 shorts in LVS and 91 antenna nets. The rule decks were not run on it. Of the project's own checks, the scan
+shift through all eight chains of its final netlist passes (`make scan-sim`,
+0 mismatches), the clock report fails on skew (`make check-clocks`), and the
+four-state check (`make xsim`) passes on the RTL at the head of `main`. The
+open items, each with its figure, are in
 `signoff/pending`.
 
 This round of work changed the following, each with its run record in `runs/`:
