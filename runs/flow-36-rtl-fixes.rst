@@ -141,5 +141,7 @@ leads 0.66 to 0.98 ns, the bucket table over the 0.95 ns bound. At the fast
 corner the ``core_clk`` skew is 0.715 ns and the ``link_clk`` skew 0.355 ns.
 The slow setup paths still end at the status gates' enables, which the gate
 split of run flow-38 moves 1.2 ns later, and the clock slew misses are the
-descriptors' gated trees. The rule decks, the mutants and the rtl check were
-not run on this block.
+descriptors' gated trees. ``make scan-sim`` on the final netlist shifted all
+eight chains with 0 mismatches (2,098 to 2,099 flops a chain on ``core_clk``,
+629 on ``link_clk``). The rule decks, the mutants and the rtl check were not
+run on this block.
