@@ -68,7 +68,11 @@ report shows repaired drivers on long detours again, such as a ``nor2_1``
 driving 0.339 pF with a 4.3 ns slew, and 239 slew, 44 capacitance and 52
 fanout violations. The worst path runs from the free pick through the
 64-way select of the descriptors' bucket hashes into ``u_lookup.free_hash``,
-the same kind of array-wide select as the scanner's. The block was not
-routed yet; the repair after the last incremental reroute,
-the congestion of the split gates' nets and the free pick's select are the
-next things to address.
+the same kind of array-wide select as the scanner's. The repair after the
+last incremental reroute, the congestion of the split gates' nets and the
+free pick's select are the next things to address.
+
+A detailed routing of this global route was started with the settings of run
+flow-36 and stopped during its second round. The first round left 88,773
+violations (run flow-36: 66,381) after 30 minutes, so it could not have ended
+in the time left.

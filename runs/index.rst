@@ -366,7 +366,7 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
    * - :doc:`flow-38 <flow-38-gate-split-one-hot>`
      - 1cb8a40 (gate split, one-hot scanner select, no padding)
-     - global route
+     - global route; detailed routing stopped in its second round
      - -9.74 (global routes, end of stage)
      - -1,408.26
      - -2.16 (global routes)
