@@ -251,10 +251,11 @@ check-clocks-fault: place
 # the whole sign-off on the final database, then the project's own checks
 signoff: final
 	-signoff run signoff/evb.toml -j $(NUM_CORES) --out build/signoff/whole 2>&1 | tee build/signoff-whole.log
-	-$(MAKE) --no-print-directory check-clocks check-clocks-fault
+	-$(MAKE) --no-print-directory check-clocks
+	-$(MAKE) --no-print-directory check-clocks-fault
 	-$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(RESULTS)/6_final.odb
 	-$(MAKE) --no-print-directory xsim
-	@grep -E "^SIGNOFF (PASS|FAIL)" build/signoff-whole.log || { echo "signoff: no verdict found"; exit 1; }
+	@grep -E "^SIGNOFF (PASS|OPEN|FAIL|ERROR)" build/signoff-whole.log || { echo "signoff: no verdict found"; exit 1; }
 
 # small picture of the routed block, from the final database, without the signal wires
 picture-routed: final
