@@ -418,3 +418,30 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
      - 284 (router's checker)
      - 
+   * - :doc:`flow-44 <flow-44-clean-signoff>`
+     - 69c7066 (flow inputs of 345efcd), clean clone
+     - GDS, the whole ``make signoff`` (rule decks, mutants, rtl), SIGNOFF OPEN
+     - -3.25
+     - -4,378
+     - -0.28 slow, -0.33 typical and fast (routed)
+     - 0
+     - 231 (router's checker); decks 6; LVS 29 shorts
+     - 1,824,700
+   * - :doc:`flow-45 <flow-46-narrow-west>`
+     - branch of 69c7066: west column 30, channel A 90, centre 750 of the planned widths
+     - placement
+     - -0.21
+     - -1.14
+     - 
+     - 
+     - not run
+     - 
+   * - :doc:`flow-46 <flow-46-narrow-west>`
+     - the same branch, clean clone
+     - GDS, sign-off without the rule decks (stopped)
+     - -5.61
+     - -11,790
+     - -0.14 slow, -0.11 typical, -0.09 fast (routed)
+     - 0
+     - 267 (router's checker); LVS 49 shorts
+     - 
