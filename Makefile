@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SETTINGS = NUM_CORES=$(NUM_CORES) SRC_FIFO_DEPTH=$(SRC_FIFO_DEPTH)
 
-.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt route eco final views write-views check-views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim
+.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt route eco final views write-views check-views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim throughput
 
 all: place
 
@@ -122,6 +122,32 @@ xsim:
 	    grep -v "sorry: ifnone" $(XSIM)/compile.log; echo "xsim: FAIL, the RTL does not compile"; exit 1; }
 	@vvp -n $(XSIM)/xsim.vvp $(XSIM_FLAGS) > $(XSIM)/xsim.log 2>&1; status=$$?; \
 	    grep "^xsim:" $(XSIM)/xsim.log; test $$status -eq 0 && grep -q "^xsim: pass$$" $(XSIM)/xsim.log
+
+# Bank conflicts of the buffer over the saturation run's measuring windows. The bench is built with
+# Verilator, as sign-off builds it, since Icarus does not take its queues and associative arrays;
+# tests/bank_conflicts.v is the second top level.
+THROUGHPUT_DIR ?= build/throughput
+throughput:
+	@rm -rf $(THROUGHPUT_DIR) && mkdir -p $(THROUGHPUT_DIR)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j 2 \
+	    -Mdir $(THROUGHPUT_DIR)/obj -o evb_throughput tb/*.sv rtl/*.v tests/bank_conflicts.v $(addprefix -v ,$(SIM_MODELS)) \
+	    > $(THROUGHPUT_DIR)/build.log 2>&1 || { \
+	    grep -m10 "%Error" $(THROUGHPUT_DIR)/build.log; echo "throughput: FAIL, the bench does not build"; exit 1; }
+	@log=$(THROUGHPUT_DIR)/saturation.log; \
+	    timeout 600 $(THROUGHPUT_DIR)/obj/evb_throughput +test=saturation \
+	        +period_ns=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+	        > $$log 2>&1; status=$$?; \
+	    grep -E "^(phase [0-9]+:|FIGURE sustained_|THROUGHPUT |ERROR|BENCH )" $$log; \
+	    phases=$$(grep -cE "^phase [0-9]+:" $$log); \
+	    test $$status -eq 0 || { echo "throughput: FAIL, the simulation ended with status $$status"; exit 1; }; \
+	    ! grep -qE "BENCH FAIL|^ERROR|%Error" $$log && grep -q "^BENCH PASS$$" $$log || { \
+	        echo "throughput: FAIL, the bench did not pass"; exit 1; }; \
+	    grep -qE "^FIGURE sustained_writes_per_kcycle [0-9]+$$" $$log && \
+	        grep -qE "^FIGURE sustained_reads_per_kcycle [0-9]+$$" $$log || { \
+	        echo "throughput: FAIL, a sustained-rate figure is missing"; exit 1; }; \
+	    test $$phases -gt 0 && test $$(grep -c "^THROUGHPUT phase " $$log) -eq $$phases && \
+	        grep -qE "^THROUGHPUT all window_cycles [1-9]" $$log || { \
+	        echo "throughput: FAIL, the bank conflict counts are missing for $$phases measured phases"; exit 1; }
 
 # sign-off's early checks (constraints and taps) on the placed block
 early: place
