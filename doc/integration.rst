@@ -362,6 +362,63 @@ stream holds that stream, and the orphans queue behind it. Once seven wait,
 the block closes that fragment with a truncation word and drops the rest of
 it, so a stopped source never stops the other sources or the event stream.
 
+Measured latencies and throughput
+---------------------------------
+
+The testbench measures these figures. On the RTL they come from sign-off's
+bench check, and on the final netlist from sign-off's gate-level bench, which
+runs the same bench on the routed block's netlist with four seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - required
+     - RTL
+     - final netlist
+   * - bucket decision, header grant to decision, no other event in the bucket
+     - at most 5 cycles
+     - 5
+     - 5 (each seed)
+   * - release read to the output port
+     - at most 4 cycles
+     - 4
+     - 4 (each seed)
+   * - sustained writes per 1000 core cycles, bank conflicts included
+     - 1000
+     - 1000
+     - 1000 (each seed)
+   * - sustained reads (words out) per 1000 core cycles
+     - 1000
+     - 1000
+     - 1000 (each seed)
+   * - bank conflicts per 1000 cycles in the saturation run
+     - 
+     - 244 (2,196 in 9,003 cycles)
+     - not counted
+
+The two latencies are the block's own monitors ``DECISION_MAX`` and
+``READ_LATENCY_MAX``, read over AXI4-Lite at the end of the ``saturation``
+run. Every other bench run reads them too and fails above the limits. The sustained rates are fitted over three measuring
+windows of the ``saturation`` run, with fragments of 16, 5 and 2 words from
+all eight sources, and the lowest window is given. A bank conflict is a cycle
+in which a write and a read go to the same bank, so the write waits in that
+bank's hold queue. ``make throughput`` counts them on the RTL over the same
+windows. The hold queues absorb them, and the writes stay at one a cycle.
+The reads from the banks run at 970 per 1000 cycles there, because each
+event's header word leaves without a bank read.
+
+The one-cycle descriptor compare-and-update is exercised by the ``hazards``
+run, which sends headers of one event at spacings of about one to four core
+cycles, new and existing events, and four events in one bucket. It passes on
+the RTL and on the final netlist. The bench does not count the spacing that
+reaches the lookup's last stage.
+
+The latencies and rates are from the whole sign-off of run flow-44 (commit
+69c7066), whose bench on the RTL and gate-level bench on the final netlist
+printed the same figures, the latter for all four seeds. The bank conflicts
+are from ``make throughput`` at commit f8819f6, with the same RTL and bench.
+
 Power and keep-outs
 -------------------
 

@@ -86,9 +86,9 @@ grid and IR items.
 | pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | b19f85d, `make ci` |
 | layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed on Metal2 to Metal5; the global router's range also names TopMetal1, at no capacity | d027a35, flow-41 |
 | cells | about 32,000 planned | 64,607 at synthesis, twice the plan; 1.82 mm2 of standard cells routed | d027a35, flow-41 |
-| bucket decision latency | at most 5 cycles | 5 | d027a35, sign-off bench |
-| release read latency | at most 4 cycles | 4 | d027a35, sign-off bench |
-| sustained writes and reads | 1000 and 1000 per 1000 cycles | 1000 and 1000 | d027a35, sign-off bench |
+| bucket decision latency | at most 5 cycles | 5 on the RTL; 5 on the final netlist (gate-level bench, four seeds) | 69c7066, flow-44 (sign-off bench and gate-level bench) |
+| release read latency | at most 4 cycles | 4 on the RTL; 4 on the final netlist | 69c7066, flow-44 (sign-off bench and gate-level bench) |
+| sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL, with 244 bank conflicts per 1000 cycles (`make throughput`); 1000 and 1000 on the final netlist | 69c7066, flow-44 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
 | withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | b19f85d, `make ci` |
 | sign-off | SIGNOFF PASS | SIGNOFF PARTIAL with 20 checks passing (among them equiv, gatesim, crossings, structure, grid, ir, power and macros); routing, antenna, lvs, slack, clocks, electrical and record open; run flow-41: SIGNOFF FAIL (grid, ir) | 345efcd, flow-42 |
 
