@@ -15,26 +15,25 @@ drawn from its database by `make picture-routed`: the macros in grey, the standa
 cells coloured by unit (ports, lookup and descriptors, allocator, write
 steering, read path, track stage, register block) and the routing left out.
 
-**The block is not signed off.** Run flow-42 (commit 345efcd) is the latest
-routed block that sign-off has judged, without the rule decks, the mutants
-and the rtl check. It gave SIGNOFF PARTIAL with 20 checks passing (among
-them equiv, gatesim, crossings, structure, grid, ir, power and macros) and
-routing, antenna, lvs, slack, clocks, electrical and record open. Setup
-misses by 3.25 ns at the slow corner (5,629 endpoints) and is met at the
-typical and fast corners; hold misses by 0.33 ns at 23 scan inputs. The
-detailed router leaves 231 violations, 227 of them Metal5 shorts over the
-banks, with 29 shorts in LVS and 108 antenna nets. Clock slew is over 150 ps
-at only 7 register clock pins (run flow-36: 325) and the port register skew
-passes. Its routing is the same as run flow-41's, whose GDS the kit's rule
-decks judged: 6 violations, all on Metal5 over the banks. Of the project's
-own checks, the clock report fails on skew (`make check-clocks` on run
-flow-42, core_clk 1.037 ns against 0.4 ns), and the four-state check
-(`make xsim`) passes on the RTL at the head of `main`. The ECO stage
-(run flow-43) repaired run flow-41's block to -0.55 ns on its estimate, but
-once the whole block was routed again its own extraction read -2.34 ns
-against -2.46 ns before, with 284 router violations, so it stays out of the
-chain to the final stage. The open items, each with its figure, are in
-`signoff/pending`.
+**The block is not signed off.** The closing run is run flow-44, the whole
+`make signoff` from a clean clone of commit 69c7066: every stage rebuilt to
+GDS, then the whole sign-off with the kit's rule decks, the mutants and the
+rtl check. Its verdict is SIGNOFF OPEN (22 checks passed; routing, antenna,
+drc, lvs, slack, clocks, electrical and record open, each on the pending
+list). It reproduced run flow-42 figure for figure. Setup misses by 3.25 ns
+at the slow corner (5,629 endpoints) and is met at the typical and fast
+corners; hold misses by 0.28 ns at the slow and 0.33 ns at the typical and
+fast corners, at scan inputs of `desc_head`. The detailed router leaves 231
+violations, 225 of them Metal5 shorts over the banks, with 6 violations in
+the kit's decks, 29 shorts in LVS and 108 antenna nets. Clock slew is over
+150 ps at 7 register clock pins and the port register skew passes. Of the
+project's own checks, the clock report fails on skew (core_clk 1.037 ns
+against 0.4 ns), while the scan shift through all eight chains of the final
+netlist and the four-state check pass. Three attempts of different kinds
+have missed setup after routing: repair on the global routes (run flow-32),
+an ECO on the routed block (run flow-43) and a narrower west column and
+channel A (runs flow-45 and flow-46, -5.61 ns). The open items, each with
+its figure and cause, are in `signoff/pending`.
 
 This round of work changed the following, each with its run record in `runs/`:
 
@@ -90,7 +89,7 @@ grid and IR items.
 | release read latency | at most 4 cycles | 4 on the RTL; 4 on the final netlist | 69c7066, flow-44 (sign-off bench and gate-level bench) |
 | sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL, with 244 bank conflicts per 1000 cycles (`make throughput`); 1000 and 1000 on the final netlist | 69c7066, flow-44 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
 | withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | b19f85d, `make ci` |
-| sign-off | SIGNOFF PASS | SIGNOFF PARTIAL with 20 checks passing (among them equiv, gatesim, crossings, structure, grid, ir, power and macros); routing, antenna, lvs, slack, clocks, electrical and record open; run flow-41: SIGNOFF FAIL (grid, ir) | 345efcd, flow-42 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 22 checks passed (among them equiv, gatesim, crossings, structure, grid, ir, power, macros, mutants and rtl); routing, antenna, drc, lvs, slack, clocks, electrical and record open | 69c7066, flow-44 (the whole `make signoff`) |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the bench runs of `design.json` on the RTL.
