@@ -141,12 +141,23 @@ depth.
 
 ## Release
 
-Release 1.0 has not been made. It waits for a whole `make signoff` on a
-routed block of the commit that is released, which takes over three hours
-with the kit's rule decks, and for `signoff run signoff/evb.toml --release`
-on that commit. The hand-off views (`make views`) have been built from run
-flow-36's final database and hold to each other (`make check-views`), which
-the integration notes give with their sizes; they are built, never committed.
+Release 1.0 is this commit, tagged `v1.0`. It is handed over from the
+closing run, run flow-44: the whole `make signoff` from a clean clone of
+commit 69c7066, with the verdict SIGNOFF OPEN. **The block is not signed
+off.** Setup at the slow corner (-3.25 ns), hold (-0.33 ns), the router's
+Metal5 shorts over the banks (231 violations, 29 LVS shorts, 6 in the kit's
+decks), 108 antenna nets, clock slew at 7 pins, slew and capacitance on 296
+and 51 pins, the core_clk and link_clk skew of the clock report and the
+record of the routed figures stay open, each in `signoff/pending` with its
+figure and cause. The flow inputs of this commit are those of commit
+69c7066, so the stages rebuild the same block.
+
+`make views` rebuilds every hand-off view from a clean checkout of this
+commit into `build/views` and checks them against each other; the views are
+never committed. `signoff run signoff/evb.toml --release --record` is run on
+this commit's final database as run flow-47, which also writes
+`runs/signoff.csv`. Its outcome is given in `runs/` once it has ended, and
+the integration notes list the views with their sizes.
 
 ## Tools
 
