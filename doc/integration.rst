@@ -111,8 +111,8 @@ The block takes ``core_clk`` and ``link_clk`` and drives ``axil_clk``.
    * - ``core_clk``
      - south, x 1216.32
      - 8.5 ns
-     - 2.980 ns
-     - 1.374 ns
+     - 2.790 ns
+     - 1.234 ns
    * - ``link_clk``
      - north, x 1216.32
      - 24.95 ns, asynchronous to ``core_clk``
@@ -124,7 +124,17 @@ The block takes ``core_clk`` and ``link_clk`` and drives ``axil_clk``.
      - its phase, below
      -
 
-The figures are from the final database of run flow-36. The insertion delay is the
+The clock report reads a wide spread within each tree. The ``core_clk``
+registers see the edge between 2.453 and 3.490 ns at the slow corner and
+between 1.082 and 1.746 ns at the fast one, a skew of 1.037 and 0.664 ns
+against the 0.4 ns of the specification. The ``link_clk`` registers see it
+between 2.075 and 2.535 ns (0.461 ns) and between 0.926 and 1.135 ns
+(0.209 ns). This skew is inside the block and is timed there; the registers
+on port paths lie within 0.354 ns of the mean, which sign-off's clock check
+passes. The SRAM clock pins lead the ``core_clk`` mean by 0.52 to 0.83 ns at
+the slow corner.
+
+The figures are from the final database of run flow-47. The insertion delay is the
 mean arrival of the clock's rising edge at the block's registers, counted from
 the pin, as ``make check-clocks`` reports it. The Liberty models also carry
 the tree's delay as clock-tree arcs. Every port
@@ -148,36 +158,36 @@ slices, so its arrival differs from slice to slice:
      - ``link_clk`` at its registers, slow
      - fast
    * - 0
-     - 2.173 ns
-     - 1.071 ns
+     - 2.257 ns
+     - 1.012 ns
    * - 1
-     - 2.313 ns
-     - 1.082 ns
+     - 2.189 ns
+     - 0.974 ns
    * - 2
-     - 2.165 ns
-     - 1.050 ns
+     - 2.215 ns
+     - 0.988 ns
    * - 3
-     - 2.477 ns
-     - 1.154 ns
+     - 2.348 ns
+     - 1.075 ns
    * - 4
-     - 2.369 ns
-     - 1.210 ns
+     - 2.168 ns
+     - 0.966 ns
    * - 5
-     - 2.689 ns
-     - 1.262 ns
+     - 2.145 ns
+     - 0.956 ns
    * - 6
-     - 2.122 ns
-     - 1.022 ns
+     - 2.194 ns
+     - 0.979 ns
    * - 7
-     - 2.208 ns
-     - 1.055 ns
+     - 2.199 ns
+     - 0.983 ns
 
 ``axil_clk`` is ``reg_clk`` taken from the divider's clock mux to the east edge
 through its port buffer. ``reg_clk`` is ``core_clk`` divided by two by a flop on
 ``core_clk``, so every rising edge of ``axil_clk`` follows a rising edge of
 ``core_clk``. The rising edge reaches the pin slightly ahead of ``reg_clk`` at
 the register block's flops, as the clock report (``flow/report_clocks.tcl``, run by ``make check-clocks``) read it on the final
-database and SPEF of run flow-36 (commit 871cbe6, mean of early and late
+database and SPEF of run flow-47 (commit 516ce92, mean of early and late
 arrival from the ``core_clk`` edge):
 
 .. list-table::
@@ -188,13 +198,13 @@ arrival from the ``core_clk`` edge):
      - ``reg_clk`` at the register block
      - pin minus registers
    * - slow
-     - 3.703 ns
-     - 3.907 ns
-     - -0.204 ns
+     - 3.330 ns
+     - 3.536 ns
+     - -0.206 ns
    * - fast
-     - 1.630 ns
-     - 1.729 ns
-     - -0.099 ns
+     - 1.436 ns
+     - 1.528 ns
+     - -0.093 ns
 
 The SDC bounds this delay by timing ``axil_clk`` as data against ``reg_clk``
 with the 6.0 ns AXI4-Lite budget. ``axil_clk`` stays low while
@@ -338,8 +348,8 @@ the ``trk_out`` registers. The specification places the first stage in the
 west column next to the ``trk_in`` pins and the second in the east region next
 to ``trk_out``, with one repeater stage in the center region. The flow does
 not hold the first stage in the west column, so its place is read from the
-final database. In run flow-36 both stages lie in the east region: stage 1
-between x 2182.6 and 2403.8 um and stage 2 between x 2217.1 and 2415.4 um, so
+final database. In run flow-47 both stages lie in the east region: stage 1
+between x 2183.0 and 2391.4 um and stage 2 between x 2202.7 and 2400.5 um, so
 the input path from the west pins crosses the block in the cycle before stage
 1. On its way from the west pins to the east region the bus crosses the
 four bank strips on Metal5.
