@@ -147,17 +147,19 @@ commit 69c7066, with the verdict SIGNOFF OPEN. **The block is not signed
 off.** Setup at the slow corner (-3.25 ns), hold (-0.33 ns), the router's
 Metal5 shorts over the banks (231 violations, 29 LVS shorts, 6 in the kit's
 decks), 108 antenna nets, clock slew at 7 pins, slew and capacitance on 296
-and 51 pins, the core_clk and link_clk skew of the clock report and the
-record of the routed figures stay open, each in `signoff/pending` with its
+and 51 pins, the core_clk and link_clk skew of the clock report stay open, each in `signoff/pending` with its
 figure and cause. The flow inputs of this commit are those of commit
 69c7066, so the stages rebuild the same block.
 
 `make views` rebuilds every hand-off view from a clean checkout of this
 commit into `build/views` and checks them against each other; the views are
-never committed. `signoff run signoff/evb.toml --release --record` is run on
-this commit's final database as run flow-47, which also writes
-`runs/signoff.csv`. Its outcome is given in `runs/` once it has ended, and
-the integration notes list the views with their sizes.
+never committed. `runs/signoff.csv` holds the main figures of the routed
+block, written by `signoff run ... --record` on the final database of run
+flow-47, which rebuilt the flow inputs of commit 69c7066 from a clean clone
+and gave the same figures (setup -3.251 ns, 9.65 m of wire, 121.51 mW).
+`signoff run signoff/evb.toml --release` is run on this commit as run
+flow-47's release run; its outcome is given in `runs/` once it has ended,
+and the integration notes list the views with their sizes.
 
 ## Tools
 
