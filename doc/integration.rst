@@ -8,9 +8,10 @@ hub's floorplan, clock tree, grid and timing see it through the views that
 ``make views`` writes, listed at the end of this page.
 
 Some figures can only be read from the final database. They come from the
-routed block of run flow-36 (commit 871cbe6), whose views pass the views
-check. That block is not signed off, so the figures will move with the
-closing run.
+routed block of run flow-47, which rebuilt the closing run's flow inputs
+(those of commit 69c7066, rebuilt at commit 516ce92) from a clean clone and
+gave the same block, and whose views pass the views check. That block is not
+signed off.
 
 Pins
 ----
@@ -448,10 +449,11 @@ for example with straps that meet them at the west and east edges.
 
 Sign-off measures the block's static drop with the workload's activity and
 with every TopMetal2 supply pin held at the supply along its length:
-0.21% on ``VDD`` (2.47 mV) and 0.18% on ``VSS`` (2.12 mV) on run flow-36. The
-routed block of run flow-29 measured 0.24% (2.9 mV). The hub's limit of 3% per rail covers its own grid
+0.15% on ``VDD`` (1.86 mV) and 0.15% on ``VSS`` (1.77 mV) on run flow-47, at
+121.5 mW. Run flow-36 measured 0.21% (2.47 mV). The hub's limit of 3% per rail covers its own grid
 and the block together, because their drops add. The hub's grid may therefore
-drop at most 3% less the block's figure on the way to the block's pins.
+drop at most 3% less the block's figure on the way to the block's pins,
+that is 2.85% with this block's 0.15%.
 
 Test
 ----
@@ -509,12 +511,34 @@ GDS's extent equal to the LEF's size, every SRAM of the netlist merged in the
 GDS, and the withdrawn RM_IHPSG13_1P_1024x64_c2_bm_bist named in no view. It
 then shows that it fails on a copy whose slow Liberty model lacks a port.
 
-On run flow-36's final database the views check passed, and failed as it
-must on the damaged copy (``FAIL Liberty slow: 1 ports missing against the
-LEF, first abort_ready``). The sizes there were: GDS 140.6 MB, LEF 158 kB,
-each Liberty model 706 kB, each SPEF 129.8 MB, the netlist 13.7 MB without
-physical cells and 29.1 MB with them, each SDC 422 kB and the pin order 51 kB
-(988 pins: 154 north, 198 south, 264 west, 372 east).
+On run flow-47's final database (``make views`` at the release commit) the
+views check passed, and failed as it must on the damaged copy (``FAIL
+Liberty slow: 1 ports missing against the LEF, first abort_ready``). The
+sizes were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - size
+   * - ``evb_top.gds``
+     - 141.0 MB
+   * - ``evb_top.lef``
+     - 158 kB
+   * - ``evb_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - 706 kB each
+   * - ``evb_top.v``, ``evb_top_physical.v``
+     - 14.3 MB, 29.6 MB
+   * - ``evb_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - 132.5 MB each
+   * - ``evb_top_func.sdc``, ``evb_top_shift.sdc``
+     - 414 kB, 415 kB
+   * - ``evb_top_pin_order.csv``
+     - 51 kB, 988 pins (154 north, 198 south, 264 west, 372 east)
+
+The Liberty models' own worst slacks, read as each was written, were
+-3.21 ns (setup) and -0.24 ns (hold) at the slow corner, +0.81 and -0.31 ns
+at the typical corner and +1.71 and -0.32 ns at the fast corner.
 
 Views of another run's final database are written with
 ``make write-views check-views VIEWS_FROM=<results folder>``, which reads
