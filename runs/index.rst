@@ -445,3 +445,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 0
      - 267 (router's checker); LVS 49 shorts
      - 
+   * - :doc:`flow-47 <flow-47-release>`
+     - 516ce92 (flow inputs of 69c7066), clean clone; record and release runs on 2ec5226
+     - GDS, sign-off with --record (own --out), then the release run
+     - -3.25
+     - -4,378
+     - -0.28 slow, -0.33 typical and fast (routed)
+     - 0
+     - 231 (router's checker); LVS 29 shorts
+     - 1,824,700
