@@ -10,8 +10,9 @@ seven SRAM macros.
 
 ![Routed block](runs/evb_routed.png)
 
-The picture is the routed block of run flow-41 (flow of commit d027a35),
-drawn from its database by `make picture-routed`: the macros in grey, the standard
+The picture is the routed block of run flow-47 (the closing run's flow
+inputs rebuilt at commit 516ce92; the same picture as runs flow-41 and
+flow-44), drawn from its database by `make picture-routed`: the macros in grey, the standard
 cells coloured by unit (ports, lookup and descriptors, allocator, write
 steering, read path, track stage, register block) and the routing left out.
 
