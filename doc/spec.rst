@@ -958,6 +958,67 @@ fourth of them through stacked vias. VDD! reaches the array only in four straps 
 otherwise lies in the 38.8 um next to the pin face, so each bank gets a VDD
 TopMetal1 stripe inside that column.
 
+The block as built
+------------------
+
+This section gives the sizes and margins of the closing block, measured on
+the routed block of run flow-47 (the flow inputs of commit 69c7066, rebuilt
+from a clean clone with the figures of the closing run flow-44). The block is
+not signed off, and the misses below are on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - as built
+   * - die
+     - 1.6:1, 53% at the floorplan
+     - 2434.92 by 1521.83 um (3.706 mm2), core 2399.52 by 1481.76 um
+   * - standard cells
+     - about 32,000
+     - 64,607 at synthesis, 1.82 mm2 placed with the tree, repair buffers, ties and taps
+   * - banks
+     - four strips in the middle band
+     - lower left corners at x 112.3, 506.4, 1575.4 and 1969.4 um, y 302.4 um, each 191.3 by 784.5 um
+   * - signal wire
+     - Metal2 to Metal5
+     - 9.65 m routed (Metal2 2.09, Metal3 3.11, Metal4 1.69, Metal5 2.77 m)
+   * - ``core_clk`` tree
+     - skew 0.4 ns
+     - insertion 2.790 ns mean at the slow corner (2.453 to 3.490 ns, skew 1.037 ns), 1.234 ns at the fast corner (skew 0.664 ns)
+   * - ``link_clk`` tree
+     - skew 0.4 ns
+     - 2.214 ns mean at the slow corner (skew 0.461 ns), 0.992 ns at the fast corner (0.209 ns)
+   * - ``reg_clk`` tree
+     - at the ``core_clk`` mean
+     - 3.536 ns at the slow corner, 0.75 ns after the ``core_clk`` mean; skew 0.011 ns
+   * - macro lead
+     - 0.7 +- 0.25 ns at the slow corner
+     - 0.52 to 0.83 ns
+   * - port register skew
+     - sign-off's 0.5 ns
+     - 0.354 ns
+   * - setup, slow corner
+     - slack >= 0 at 8.5 ns
+     - -3.25 ns on 5,629 of 32,986 endpoints; typical and fast corners met
+   * - hold
+     - slack >= 0
+     - -0.28 ns at the slow corner and -0.33 ns at the typical corner, at scan inputs of ``desc_head``
+   * - static IR drop
+     - 3% per rail, shared with the hub
+     - 0.155% on ``VDD`` (1.86 mV), 0.148% on ``VSS`` (1.77 mV)
+   * - power
+     - 
+     - 121.5 mW on the workload, 56.1 mW of it in the clock network
+
+The setup misses come from the lookup, which fills the west column and
+channel A as well as the centre, so that 2,572 of the 3,000 worst paths
+have a net across bank 1. The global routes run 1.37 times the
+half-perimeter length, and the slack falls from -0.08 ns on placement
+parasitics to -2.28 ns on the global routes. The router's shorts lie on
+Metal5 over the banks (section Floorplan).
+
 Internal interfaces
 -------------------
 
