@@ -66,3 +66,40 @@ Own checks
      - passes: 4,131 core cycles, no control output unknown
    * - ``make views`` on the release commit
      - every view written; the views check passes and fails on the damaged copy (``FAIL Liberty slow: 1 ports missing against the LEF, first abort_ready``)
+
+Release run
+-----------
+
+``signoff run signoff/evb.toml --release -j 8`` on the release commit
+2ec5226 (its own ``--out``, 50 minutes beside the views):
+
+.. code-block:: text
+
+   SIGNOFF FAIL evb (not signed off): 23 passed; failed: routing, antenna, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+A release run takes no pending row, so every open item fails there. The
+record check now passes (21 figures within 2% of ``runs/signoff.csv``), as do
+the bench, gatesim (24 of 24), mutants, rtl, equiv, coverage, crossings,
+grid, ir, power and macros. The failures are the pending items with the
+figures of run flow-44:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release run
+   * - slack
+     - setup -3.251 ns at the slow corner (5,629 of 32,986 endpoints); typical +0.77 ns, fast +1.69 ns; hold -0.282 / -0.328 / -0.327 ns at the slow, typical and fast corners (6, 10 and 23 endpoints), the same in the shift mode, all at ``desc_head`` scan inputs fed from a read-pointer synchronizer; recovery and removal met
+   * - drc (36 minutes)
+     - M5.a twice at (671.69, 402.38) um and M5.b four times; the decks' 590 rules found nothing else
+   * - lvs
+     - 29 shorts; 310,798 instances, 101,983 nets and 990 ports compared, no open
+   * - routing
+     - 225 Metal5 shorts, 4 Metal5 spacing, 2 Metal4 shorts; 149 shorts
+   * - antenna
+     - 108 nets
+   * - clocks
+     - clock slew 220 ps at 7 of 13,978 pins at the typical corner
+   * - electrical
+     - slew on 296 pins and capacitance on 51 at the slow corner; fanout 16 and 9 on two clock buffers
