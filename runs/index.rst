@@ -454,3 +454,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 0
      - 231 (router's checker); LVS 29 shorts
      - 1,824,700
+   * - :doc:`flow-48 <flow-48-bank-rows>`
+     - branch of 2ec5226: Metal5 rows of the bank stacks closed over each bank, from run flow-47's tree
+     - global route, stopped in the stage's repair
+     - -4.73 (global routes, before repair)
+     - -2,294
+     - 
+     - 0
+     - not run
+     - 

@@ -38,6 +38,17 @@ its figure and cause, are in `signoff/pending`.
 
 This round of work changed the following, each with its run record in `runs/`:
 
+- The closing block was rebuilt from a clean clone (run flow-47) with run
+  flow-44's figures, its main figures were recorded in `runs/signoff.csv`,
+  and release 1.0 was run and the hand-off views built from it.
+- The Metal5 shorts over the banks were traced to the staggered VDD and VSS
+  stack pads of neighbouring straps, which leave fewer tracks across a bank
+  than the global router counts. Closing the pad rows (run flow-48) cost
+  2.45 ns of setup on the global routes and was not taken.
+- A narrower west column and channel A (runs flow-45 and flow-46) cut the
+  nets across banks 0 and 1 but left setup at -5.61 ns, and was not taken.
+- `make throughput` counts the bank conflicts of the saturation run on the
+  RTL: 244 per 1000 cycles, with writes and reads still at 1000.
 - Clock trees on the root nets only, from buffers up to `sg13g2_buf_8`, so
   that each copy of a clock gate drives its own registers (run flow-40). Run
   flow-39 had hung a tree of three `sg13g2_buf_16` under each gate copy and
@@ -64,33 +75,32 @@ This round of work changed the following, each with its run record in `runs/`:
 
 ## Targets and measured results
 
-Routed figures are from sign-off without the rule decks, the mutants and the
-rtl check (`signoff run signoff/evb.toml --only ...`, its own `--out`) on run
-flow-42 (commit 345efcd), unless the row says otherwise. Run flow-41 (flow of
-commit d027a35) routed the same and gave the same figures, apart from the
-grid and IR items.
+Routed figures are from the release run of run flow-47 (`signoff run
+signoff/evb.toml --release` on commit 2ec5226, whose flow inputs are those
+of commit 69c7066, rebuilt from a clean clone), unless the row says
+otherwise. Runs flow-41, flow-42 and flow-44 gave the same figures.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | routed: -3.25 ns WNS, 5,629 of 32,986 endpoints, TNS -4,378 ns (not met); typical and fast met; recovery met. Run flow-36: -6.19 ns, typical -0.45 ns | d027a35, flow-41; 345efcd, flow-42 |
-| hold, fast and slow corners | >= 0 | routed: -0.28 ns slow, -0.33 ns typical and fast (6, 10 and 23 endpoints, scan inputs of `desc_head`) in both modes (not met); met at both corners after the tree | d027a35, flow-41 |
-| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | met: worst link_clk path +6.66 ns, reg_clk +4.54 ns at the slow corner | d027a35, flow-41 |
-| scan shift at 25 MHz | setup and hold met | setup met; hold -0.33 ns on the same scan inputs (not met) | d027a35, flow-41 |
-| static IR drop | within 3% per rail | 0.15% (1.86 mV) worst, sign-off's static analysis with the workload's activity and ideal supplies at the TopMetal2 pins (met) | 345efcd, flow-42 |
-| power | (no target; the workload's activity) | 121.5 mW: clock 56.1, sequential 33.1, combinational 18.7, macros 13.7 mW | 345efcd, flow-42 |
-| DRC and LVS | no violation (IHP: no waiver) | the kit's decks 6 (Metal5 width and space over the banks, density not checked); router's checker 231 (225 Metal5 shorts over the banks); LVS 29 shorts (not met). Run flow-26: 1,415 in the decks | d027a35, flow-41 |
-| antennas | no violation | 108 nets over the ratio (not met) | d027a35, flow-41 |
-| clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the SPEF of run flow-42: core_clk 1.037 ns slow, 0.664 ns fast; link_clk 0.461 ns slow, 0.209 ns fast; reg_clk 0.011 ns (not met); macro leads 0.52 to 0.83 ns at the slow corner (met); sign-off: port register skew 0.354 ns (passed), clock slew over 150 ps at 7 of 13,978 pins, 220 ps worst (not met) | 345efcd, flow-42 |
-| outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | d027a35, flow-41 |
-| utilization at floorplan | 53% (synthesized cells and macros) | 53.2% (run flow-30; the outline is fixed since) | d027a35, flow-41 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | routed: -3.25 ns WNS, 5,629 of 32,986 endpoints, TNS -4,378 ns (not met); typical +0.77 ns and fast +1.69 ns (met); recovery met. Run flow-36: -6.19 ns, typical -0.45 ns | 2ec5226, flow-47 |
+| hold, fast and slow corners | >= 0 | routed: -0.28 ns slow, -0.33 ns typical and fast (6, 10 and 23 endpoints, scan inputs of `desc_head`) in both modes (not met); met at both corners after the tree | 2ec5226, flow-47 |
+| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | met: worst link_clk path +6.66 ns, reg_clk +4.54 ns at the slow corner | 2ec5226, flow-47 |
+| scan shift at 25 MHz | setup and hold met | setup met; hold -0.33 ns on the same scan inputs (not met) | 2ec5226, flow-47 |
+| static IR drop | within 3% per rail | 0.15% (1.86 mV) worst, sign-off's static analysis with the workload's activity and ideal supplies at the TopMetal2 pins (met) | 2ec5226, flow-47 |
+| power | (no target; the workload's activity) | 121.5 mW: clock 56.1, sequential 33.1, combinational 18.7, macros 13.7 mW | 2ec5226, flow-47 |
+| DRC and LVS | no violation (IHP: no waiver) | the kit's decks 6 (Metal5 width and space over the banks, density not checked); router's checker 231 (225 Metal5 shorts over the banks); LVS 29 shorts (not met). Run flow-26: 1,415 in the decks | 2ec5226, flow-47 |
+| antennas | no violation | 108 nets over the ratio (not met) | 2ec5226, flow-47 |
+| clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the SPEF of run flow-47: core_clk 1.037 ns slow, 0.664 ns fast; link_clk 0.461 ns slow, 0.209 ns fast; reg_clk 0.011 ns (not met); macro leads 0.52 to 0.83 ns at the slow corner (met); sign-off: port register skew 0.354 ns (passed), clock slew over 150 ps at 7 of 13,978 pins, 220 ps worst (not met) | 2ec5226, flow-47 |
+| outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | 2ec5226, flow-47 |
+| utilization at floorplan | 53% (synthesized cells and macros) | 53.2% (run flow-30; the outline is fixed since) | 2ec5226, flow-47 |
 | pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | b19f85d, `make ci` |
-| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed on Metal2 to Metal5; the global router's range also names TopMetal1, at no capacity | d027a35, flow-41 |
-| cells | about 32,000 planned | 64,607 at synthesis, twice the plan; 1.82 mm2 of standard cells routed | d027a35, flow-41 |
+| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed on Metal2 to Metal5; the global router's range also names TopMetal1, at no capacity | 2ec5226, flow-47 |
+| cells | about 32,000 planned | 64,607 at synthesis, twice the plan; 1.82 mm2 of standard cells routed | 2ec5226, flow-47 |
 | bucket decision latency | at most 5 cycles | 5 on the RTL; 5 on the final netlist (gate-level bench, four seeds) | 69c7066, flow-44 (sign-off bench and gate-level bench) |
 | release read latency | at most 4 cycles | 4 on the RTL; 4 on the final netlist | 69c7066, flow-44 (sign-off bench and gate-level bench) |
 | sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL, with 244 bank conflicts per 1000 cycles (`make throughput`); 1000 and 1000 on the final netlist | 69c7066, flow-44 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
 | withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | b19f85d, `make ci` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 22 checks passed (among them equiv, gatesim, crossings, structure, grid, ir, power, macros, mutants and rtl); routing, antenna, drc, lvs, slack, clocks, electrical and record open | 69c7066, flow-44 (the whole `make signoff`) |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN at flow-44, not signed off: 22 checks passed (among them equiv, gatesim, crossings, structure, grid, ir, power, macros, mutants and rtl); routing, antenna, drc, lvs, slack, clocks, electrical and record open | 69c7066, flow-44 (the whole `make signoff`); the release run of flow-47 on 2ec5226: SIGNOFF FAIL, 23 passed (record too), the same seven items failing |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the bench runs of `design.json` on the RTL.
@@ -132,6 +142,7 @@ minutes 31 s.
 | `make picture`, `make picture-routed` | the layout picture of the placed and of the routed block, with the standard cells coloured by unit, from the database |
 | `make model` | Murphi models of the page and lookup protocols (outside CI) |
 | `make scan-sim` | shift through all eight scan chains of the placed netlist (`SCAN_SIM_ODB` names another, such as the final one) in Icarus, with the clock tree's buffers bypassed (outside CI) |
+| `make throughput` | the saturation run on the RTL with the bank conflicts counted over its measuring windows, beside the sustained rates (outside CI) |
 | `make xsim` | four-state RTL run: no control output unknown after any reset (outside CI) |
 | `make function` | sign-off's lock, design, bench, mutant and coverage checks |
 | `make early` | sign-off's early checks on the placed database |
@@ -158,9 +169,11 @@ never committed. `runs/signoff.csv` holds the main figures of the routed
 block, written by `signoff run ... --record` on the final database of run
 flow-47, which rebuilt the flow inputs of commit 69c7066 from a clean clone
 and gave the same figures (setup -3.251 ns, 9.65 m of wire, 121.51 mW).
-`signoff run signoff/evb.toml --release` is run on this commit as run
-flow-47's release run; its outcome is given in `runs/` once it has ended,
-and the integration notes list the views with their sizes.
+`signoff run signoff/evb.toml --release` on this commit (run flow-47) gave
+SIGNOFF FAIL: 23 checks passed, record among them, and the seven open items
+failed, as a release run takes no pending row. `make views` on this commit
+wrote every view and the views check passed; the integration notes list the
+views with their sizes.
 
 ## Tools
 
