@@ -1,5 +1,5 @@
 Run flow-44: the whole ``make signoff`` from a clean checkout
-==========================================================
+=============================================================
 
 ``make signoff`` on a fresh clone of commit 69c7066, with an empty build
 folder and ``NUM_CORES`` at 8: every stage from synthesis to GDS, then the

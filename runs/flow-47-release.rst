@@ -1,5 +1,5 @@
 Run flow-47: the closing block rebuilt, its record and the release run
-====================================================================
+======================================================================
 
 The build folder of run flow-44 went with the machine that ran it, so the
 release needed the block again. Run flow-47 is ``make final`` on a fresh
