@@ -118,10 +118,10 @@ matches nothing, an unconstrained endpoint, an illegal macro or an
 unconnected supply. On the placed database it then runs the sign-off
 command's early checks and the floorplan and scan target check
 (`tests/check_floorplan.tcl`), which must also fail on a damaged copy of the
-database. CI took 12 minutes (699 s) on commit 0ea9290. A rehearsal of
-`.ci/run` on a fresh clone of commit b19f85d with an empty HOME, at the
-lowest priority beside an ECO and a detailed routing run, passed in 21
-minutes 31 s.
+database. A rehearsal of `.ci/run` on a fresh clone of
+commit 9800b64 with an empty HOME, with the machine otherwise idle, passed
+in 23 minutes 29 s, over the 20 minutes that the requirements aim at; the
+mutant check (295 s) and placement take most of it.
 
 ## Building
 
