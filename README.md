@@ -121,7 +121,7 @@ command's early checks and the floorplan and scan target check
 database. A rehearsal of `.ci/run` on a fresh clone of
 commit 9800b64 with an empty HOME, with the machine otherwise idle, passed
 in 23 minutes 29 s, over the 20 minutes that the requirements aim at; the
-mutant check (295 s) and placement take most of it.
+mutant check takes 295 s of it.
 
 ## Building
 
