@@ -1,13 +1,22 @@
-# Bank via stacks: every fourth supply strap of a turned bank keeps its stack
+# Bank via stacks: every eighth supply strap of a turned bank keeps its stack
 #
 # The grid's TopMetal1 stripes meet each of a bank's Metal4 straps, and each meeting is a via stack
 # with a Metal5 pad. The straps stand 5.6 um apart, so the pads leave only 2.8 um gaps, and half of
 # every bank's height is closed to the Metal5 wires that must cross it (run flow-14). The straps of
-# one supply are joined inside the macro, so a stack on every fourth strap feeds it, and the stacks
-# then close two straps' height in every 45 um.
+# one supply are joined inside the macro, so a stack on a few of its straps feeds it.
+#
+# Each kept row of pads closes about eight Metal5 tracks over the whole bank, since Metal5 is the
+# only signal layer there. The VDD and VSS pads stand in different columns, so a VDD row and a VSS
+# row that share one gcell row leave fewer straight tracks than the global router counts, and the
+# detailed router then jogs across its neighbours (225 Metal5 shorts, run flow-47). The VSS rows
+# are therefore kept halfway between the VDD rows, at least one gcell row away from them, and
+# every eighth strap keeps its stack, which gives back the tracks that the rows close.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set kept_every 4
+set kept_every 8
+set kept_phase [dict create VDD 0 VSS 4]
+# closest kept VDD and VSS rows of one bank, in um: a gcell row plus a pad
+set least_row_distance 10.0
 
 # the stacks' cut layers
 set stack_layers {}
@@ -61,8 +70,10 @@ foreach bank [$block getInsts] {
     }
 
     set index 0
+    set kept_rows($net_name) {}
     foreach y [lsort -integer [dict keys $straps]] {
-      if {$index % $kept_every == 0} {
+      if {($index - [dict get $kept_phase $net_name]) % $kept_every == 0} {
+        lappend kept_rows($net_name) $y
         incr remaining [llength [dict get $straps $y]]
       } else {
         foreach sbox [dict get $straps $y] {
@@ -73,7 +84,21 @@ foreach bank [$block getInsts] {
       incr index
     }
     puts [format "Grid: %s %s, %d straps with stacks, %d kept" [$bank getName] $net_name \
-      [dict size $straps] [expr {($index + $kept_every - 1) / $kept_every}]]
+      [dict size $straps] [llength $kept_rows($net_name)]]
   }
+
+  set closest ""
+  foreach vdd_y $kept_rows(VDD) {
+    foreach vss_y $kept_rows(VSS) {
+      set distance [expr {abs($vdd_y - $vss_y) / double($dbu)}]
+      if {$closest eq "" || $distance < $closest} {
+        set closest $distance
+      }
+    }
+  }
+  if {$closest eq "" || $closest < $least_row_distance} {
+    utl::error FLW 821 "[$bank getName]: kept VDD and VSS stack rows stand $closest um apart"
+  }
+  puts [format "Grid: %s, closest kept VDD and VSS rows %.2f um apart" [$bank getName] $closest]
 }
 puts "Grid: $removed via shapes removed from the bank stacks, $remaining kept"

@@ -126,7 +126,15 @@ check_placement
 # window at 77%, run flow-40).
 set root_nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm link_clk] getNet] $::evb_reg_clock_net]
 set ::env(CTS_BUF_LIST) "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+
+# One tree a root, the gate copies among the registers. By default the builder puts every sink
+# that is not a register's clock pin on a macro tree of its own, clustered in fours within 1,569 um.
+# In run flow-47 that tree took the gate copies and the SRAMs (4,183 sinks on core_clk, 456 on
+# link_clk), and its leaf nets spanned up to 1,474 um. The gated registers were clocked up to
+# 0.6 ns after their neighbours (core_clk skew 1.04 ns), which also gave the hold misses at the scan
+# hops into desc_head. The SRAMs get their early taps after the build (clock_taps.tcl), so they
+# need no tree of their own either.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [lmap net $root_nets {$net getName}]]
 puts "cts_pre: clock_tree_synthesis $::env(CTS_ARGS)"
