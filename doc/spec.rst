@@ -844,6 +844,16 @@ on placement parasitics), since a gated register sees its gate's delay. With
 the smaller groups of run flow-41 the skew is 0.95 ns, and what is left comes
 from the tree's own leaves, which reach the gates between 1.50 and 3.02 ns.
 
+The builder also puts every sink that is not a register's clock pin, which
+a gate copy is, on a macro tree of its own, balanced apart from the
+registers and clustered in fours within 1,569 um. In run flow-47 the leaf
+nets of that tree spanned up to 1,474 um, and it gave a ``core_clk`` skew of
+1.04 ns on the routed block and the hold misses at the scan hops into
+``desc_head``. The builder now runs with ``-no_insertion_delay``, which
+gives each root one tree and clusters the gate copies with the registers,
+eight within 50 um. The SRAMs need no macro tree, since they get their
+early taps after the build.
+
 The builder skips a net that already drives a buffer, which the ``axil_clk``
 port buffer on the clock mux's output is, so that buffer is taken off the net
 while the tree is built and put back on the root afterwards. Otherwise the
@@ -928,9 +938,15 @@ there too, not only the 264 track bits: counted on the placed block of run
 flow-14, 368 nets cross bank 0, 1,062 bank 1, 619 bank 2 and 813 bank 3.
 A via stack on each of a bank's Metal4 straps would close half its height to
 Metal5 (the straps stand 5.6 um apart and are 2.8 um wide), so only every
-fourth strap of each supply gets a stack. The straps of one supply are joined
-inside the macro. That leaves 89% of a bank's 784.5 um open, about 1,650
-Metal5 tracks.
+eighth strap of each supply gets a stack. The straps of one supply are joined
+inside the macro. Each row of stack pads closes about eight tracks over the
+whole bank, so the 17 rows leave about 1,730 of a bank's 1,868 Metal5 tracks
+open. The VSS rows stand halfway between the VDD rows, 39 um or more from
+them. The VDD and VSS pads of a row pair stand in different columns, and
+when both rows shared one gcell row (every fourth strap, up to run flow-47),
+the global router counted more tracks there than ran straight across the
+bank. The detailed router then had to jog on Metal5 against its direction,
+which gave 225 shorts over the banks.
 
 The link table stands at mid-height in the center region rather than at its
 bottom. At the bottom it blocked Metal1 to Metal4 over 400 of the region's
