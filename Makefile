@@ -157,8 +157,16 @@ early: place
 function:
 	signoff run signoff/evb.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff/function
 
-# the continuous-integration run
-ci: function check-withdrawn place check-floorplan early
+# The continuous-integration run. Sign-off's RTL checks run beside the flow, which keeps to its own
+# threads, and their log is printed once both have ended.
+ci:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
+	    $(MAKE) --no-print-directory check-withdrawn place check-floorplan early; flow_status=$$?; \
+	    wait $$function_pid; function_status=$$?; \
+	    cat build/ci_function.log; \
+	    echo "ci: sign-off's RTL checks exit $$function_status, flow and its checks exit $$flow_status"; \
+	    test $$flow_status -eq 0 && test $$function_status -eq 0
 
 # small picture of the placed block
 picture: place
