@@ -970,7 +970,7 @@ north to south and TopMetal2 stripes running east to west, with the block's
 supply pins on TopMetal2. The SRAM supply pins are Metal4 straps. On the
 tables that are not turned, Metal5 stripes cross them. On the turned banks the
 straps run east to west, so TopMetal1 stripes over each bank reach every
-fourth of them through stacked vias. VDD! reaches the array only in four straps and
+eighth of them through stacked vias. VDD! reaches the array only in four straps and
 otherwise lies in the 38.8 um next to the pin face, so each bank gets a VDD
 TopMetal1 stripe inside that column.
 

@@ -112,16 +112,18 @@ CI runs `.ci/run`, which calls
     make ci
 
 That target runs the sign-off command's lock, design, bench, coverage and
-mutant checks, the withdrawn-shape check, and the flow through placement.
-After global placement the flow's own checks stop it on a constraint that
-matches nothing, an unconstrained endpoint, an illegal macro or an
-unconnected supply. On the placed database it then runs the sign-off
-command's early checks and the floorplan and scan target check
+mutant checks beside the withdrawn-shape check and the flow through
+placement, and prints their log once both have ended. After global
+placement the flow's own checks stop it on a constraint that matches
+nothing, an unconstrained endpoint, an illegal macro or an unconnected
+supply. On the placed database it then runs the sign-off command's early
+checks and the floorplan and scan target check
 (`tests/check_floorplan.tcl`), which must also fail on a damaged copy of the
-database. A rehearsal of `.ci/run` on a fresh clone of
-commit 9800b64 with an empty HOME, with the machine otherwise idle, passed
-in 23 minutes 29 s, over the 20 minutes that the requirements aim at; the
-mutant check takes 295 s of it.
+database. A rehearsal of `.ci/run` on a fresh clone of commit 57e8ca4 with
+an empty HOME passed in 10 minutes 34 s, with a flow run at 8 threads
+beside it on the same 15-core machine (the mutant check took 190 s of it).
+The same rehearsal of commit 9800b64, with the checks one after the other
+on the machine of that time, had taken 23 minutes 29 s.
 
 ## Building
 
