@@ -200,7 +200,7 @@ grt: cts
 
 route: grt
 	@$(STAMP) $(STAMPS)/route.sha256 $(RESULTS)/5_route.odb "$(SETTINGS)" \
-	    $(STAMPS)/grt.sha256 flow/config.mk flow/fill_cells.tcl -- \
+	    $(STAMPS)/grt.sha256 flow/config.mk flow/fill_cells.tcl flow/route_rounds.tcl -- \
 	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed block: repair on the extracted parasitics, then the whole block routed again,
