@@ -463,3 +463,21 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 0
      - not run
      - 
+   * - :doc:`flow-50 <flow-50-tree-stacks-antennas>`
+     - c73d8ae (flow inputs of 6b1ab68), empty build folder
+     - GDS, whole ``make signoff``, then a record run (own --out)
+     - -3.65
+     - -4,509
+     - met in the functional mode; -0.04 fast, -0.006 typical in the shift mode (routed)
+     - 0
+     - 44 (router's checker); sign-off's routing check 2; LVS 1 short
+     - 1,787,130
+   * - :doc:`flow-51 <flow-50-tree-stacks-antennas>`
+     - branch of c73d8ae: Metal5 over the banks at a region adjustment of 0.30
+     - global route, stopped after the rip-up rounds
+     - 
+     - 
+     - 
+     - 135
+     - not run
+     - 
