@@ -946,7 +946,9 @@ them. The VDD and VSS pads of a row pair stand in different columns, and
 when both rows shared one gcell row (every fourth strap, up to run flow-47),
 the global router counted more tracks there than ran straight across the
 bank. The detailed router then had to jog on Metal5 against its direction,
-which gave 225 shorts over the banks.
+which gave 225 shorts over the banks. With the rows apart, run flow-50 left
+34 there after its twelve rounds and the antenna round, and none once the
+router ran again on its routed block.
 
 The link table stands at mid-height in the center region rather than at its
 bottom. At the bottom it blocked Metal1 to Metal4 over 400 of the region's
@@ -978,9 +980,8 @@ The block as built
 ------------------
 
 This section gives the sizes and margins of the closing block, measured on
-the routed block of run flow-47 (the flow inputs of commit 69c7066, rebuilt
-from a clean clone with the figures of the closing run flow-44). The block is
-not signed off, and the misses below are on the pending list.
+the routed block of run flow-50 (commit c73d8ae). The block is not signed
+off, and the misses below are on the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -993,47 +994,50 @@ not signed off, and the misses below are on the pending list.
      - 2434.92 by 1521.83 um (3.706 mm2), core 2399.52 by 1481.76 um
    * - standard cells
      - about 32,000
-     - 64,607 at synthesis, 1.82 mm2 placed with the tree, repair buffers, ties and taps
+     - 64,607 at synthesis, 1.79 mm2 placed with the tree, repair buffers, ties and taps
    * - banks
      - four strips in the middle band
      - lower left corners at x 112.3, 506.4, 1575.4 and 1969.4 um, y 302.4 um, each 191.3 by 784.5 um
    * - signal wire
      - Metal2 to Metal5
-     - 9.65 m routed (Metal2 2.09, Metal3 3.11, Metal4 1.69, Metal5 2.77 m)
+     - 9.23 m routed (Metal2 2.03, Metal3 3.00, Metal4 1.56, Metal5 2.64 m)
    * - ``core_clk`` tree
      - skew 0.4 ns
-     - insertion 2.790 ns mean at the slow corner (2.453 to 3.490 ns, skew 1.037 ns), 1.234 ns at the fast corner (skew 0.664 ns)
+     - insertion 2.713 ns mean at the slow corner (2.352 to 3.057 ns, skew 0.705 ns), 1.185 ns at the fast corner (skew 0.331 ns)
    * - ``link_clk`` tree
      - skew 0.4 ns
-     - 2.214 ns mean at the slow corner (skew 0.461 ns), 0.992 ns at the fast corner (0.209 ns)
+     - 2.214 ns mean at the slow corner (skew 0.368 ns), 0.992 ns at the fast corner (0.184 ns)
    * - ``reg_clk`` tree
      - at the ``core_clk`` mean
-     - 3.536 ns at the slow corner, 0.75 ns after the ``core_clk`` mean; skew 0.011 ns
+     - 3.515 ns at the slow corner, 0.80 ns after the ``core_clk`` mean; skew 0.012 ns
    * - macro lead
      - 0.7 +- 0.25 ns at the slow corner
-     - 0.52 to 0.83 ns
+     - 0.72 to 0.80 ns
    * - port register skew
      - sign-off's 0.5 ns
-     - 0.354 ns
+     - 0.256 ns
    * - setup, slow corner
      - slack >= 0 at 8.5 ns
-     - -3.25 ns on 5,629 of 32,986 endpoints; typical and fast corners met
+     - -3.65 ns on 5,409 of 32,916 endpoints; typical and fast corners met
    * - hold
      - slack >= 0
-     - -0.28 ns at the slow corner and -0.33 ns at the typical corner, at scan inputs of ``desc_head``
+     - met in the functional mode (+0.007 ns at the fast corner); -0.043 ns at one endpoint in the shift mode
    * - static IR drop
      - 3% per rail, shared with the hub
-     - 0.155% on ``VDD`` (1.86 mV), 0.148% on ``VSS`` (1.77 mV)
+     - 0.167% on ``VDD`` (2.01 mV), 0.119% on ``VSS`` (1.43 mV)
    * - power
      - 
-     - 121.5 mW on the workload, 56.1 mW of it in the clock network
+     - 110.4 mW on the workload, 46.6 mW of it in the clock network
 
 The setup misses come from the lookup, which fills the west column and
-channel A as well as the centre, so that 2,572 of the 3,000 worst paths
-have a net across bank 1. The global routes run 1.37 times the
-half-perimeter length, and the slack falls from -0.08 ns on placement
-parasitics to -2.28 ns on the global routes. The router's shorts lie on
-Metal5 over the banks (section Floorplan).
+channel A as well as the centre. On run flow-47, 2,572 of the 3,000 worst
+paths had a net across bank 1, the global routes ran 1.37 times the
+half-perimeter length, and the slack fell from -0.08 ns on placement
+parasitics to -2.28 ns on the global routes. On run flow-50 the global-route
+stage ends at -1.31 ns, and the routed block loses the rest on drivers that
+the routed wires overload. The worst path passes a ``sg13g2_buf_1`` that
+drives 455 fF and an ``inv_1`` that drives 303 fF. The router's last shorts
+lie on Metal5 over the banks (section Floorplan).
 
 Internal interfaces
 -------------------
