@@ -201,7 +201,11 @@ grt: cts
 route: grt
 	@$(STAMP) $(STAMPS)/route.sha256 $(RESULTS)/5_route.odb "$(SETTINGS)" \
 	    $(STAMPS)/grt.sha256 flow/config.mk flow/fill_cells.tcl flow/route_rounds.tcl -- \
-	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	    sh -c '$(ORFS) do-5_2_route && \
+	        EVB_ODB=$(RESULTS)/5_2_route.odb EVB_REPORTS=$(REPORTS) \
+	            openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_2_route_rounds.log 2>&1 && \
+	        grep "Number of violations" $(LOGS)/5_2_route_rounds.log | tail -1 && \
+	        $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # ECO on the routed block: repair on the extracted parasitics, then the whole block routed again,
 # into 5_4_eco.odb. It reads the router's database (5_3_fillcell.odb), so it can run again on its

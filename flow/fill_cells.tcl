@@ -32,6 +32,3 @@ if {[info commands ::evb_repair_antennas] eq ""} {
 
 # signal layers for the detailed router, without the global router's TopMetal1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# the router again once the antenna round is in
-set ::env(POST_DETAIL_ROUTE_TCL) [file join [file dirname $::env(PRE_DETAIL_ROUTE_TCL)] route_rounds.tcl]
