@@ -481,3 +481,21 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 135
      - not run
      - 
+   * - :doc:`flow-52 <flow-52-route-rounds>`
+     - a9679e6, from run flow-50's global routes (stamps matched)
+     - GDS, stopped in its sign-off
+     - 
+     - 
+     - 
+     - 0
+     - 44 (router's checker, after twenty more rounds in the stage's session)
+     - 1,787,130
+   * - :doc:`flow-53 <flow-52-route-rounds>`
+     - 7428247; route stage's new step run by hand on run flow-50's routed database
+     - GDS, whole sign-off (own --out), record run
+     - -3.65
+     - -4,509
+     - met in the functional mode; -0.04 fast in the shift mode (routed)
+     - 0
+     - 0 (router's checker); routing check and LVS pass
+     - 1,787,130

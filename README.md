@@ -37,6 +37,14 @@ column and channel A (runs flow-45 and flow-46); the best figure is -3.25 ns
 (run flow-47). The open items, each with its figure and cause, are in
 `signoff/pending`.
 
+Run flow-53 routes that block clean. It is the final stage and the whole
+sign-off on run flow-50's routed database after the route stage's new step,
+the router again in a session of its own, which was run by hand on that
+database. The route stage has not yet been rebuilt by `make` with the step
+(see the run record). The router's checker leaves no violation, and
+sign-off's routing and LVS checks pass. Setup, hold, the antenna nets, the
+electrical figures and the clock report are those of run flow-50.
+
 This round of work changed the following, each with its run record in `runs/`:
 
 - The clock tree builder gives each root one tree, with the gate copies
@@ -52,8 +60,9 @@ This round of work changed the following, each with its run record in `runs/`:
 - One antenna round follows detailed routing, with the fillers lifted while
   its diodes are placed: 15 nets break the rule instead of 108 (run flow-50).
 - The detailed router runs again on its own routed block after the antenna
-  round. Started on run flow-50's routed database it left no violation after
-  eight rounds; run flow-52 runs the whole flow with that step.
+  round, in a session of its own. Started on run flow-50's routed database
+  it left no violation after eight rounds (run flow-53); as a post hook in
+  the stage's own session it stayed at 44 (run flow-52).
 - A region adjustment of 0.30 on Metal5 over the banks (run flow-51) left
   135 overflowing gcells and 15% more global-route wire, and was not taken.
 - CI runs sign-off's RTL checks beside the flow through placement.
@@ -72,7 +81,7 @@ otherwise.
 | scan shift at 25 MHz | setup and hold met | setup met; hold -0.043 ns at one endpoint (`stragglers_sent` counter into `axil_rdata[17]`, not met) | c73d8ae, flow-50 |
 | static IR drop | within 3% per rail | 0.17% (2.01 mV) worst on `VDD`, 0.12% on `VSS`, sign-off's static analysis with the workload's activity and ideal supplies at the TopMetal2 pins (met) | c73d8ae, flow-50 |
 | power | (no target; the workload's activity) | 110.4 mW: clock 46.6, sequential 33.1, combinational 17.0, macros 13.7 mW | c73d8ae, flow-50 |
-| DRC and LVS | no violation (IHP: no waiver) | the kit's decks 1 (Metal2 space, density not checked); router's checker 44 (35 Metal5 shorts, 34 of them over the banks); sign-off's routing check 2; LVS 1 short (not met). Run flow-47: 6, 231 and 29 | c73d8ae, flow-50 |
+| DRC and LVS | no violation (IHP: no waiver) | the kit's decks 1 (Metal2 space, density not checked); router's checker 44 (35 Metal5 shorts, 34 of them over the banks); sign-off's routing check 2; LVS 1 short (not met). Run flow-47: 6, 231 and 29. Run flow-53, the same cells after the router's new step: router's checker 0, sign-off's routing check and LVS pass; the kit's decks were still running at this commit | c73d8ae, flow-50; 7428247, flow-53 |
 | antennas | no violation | 15 nets over the ratio (not met; 108 on run flow-47) | c73d8ae, flow-50 |
 | clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the SPEF: core_clk 0.705 ns slow (not met), 0.331 ns fast; link_clk 0.368 ns slow, 0.184 ns fast; reg_clk 0.012 ns; macro leads 0.72 to 0.80 ns at the slow corner (met); sign-off: port register skew 0.256 ns and clock slew 140 ps worst (passed) | c73d8ae, flow-50 |
 | outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | c73d8ae, flow-50 |
