@@ -160,8 +160,9 @@ failed, as a release run takes no pending row.
 Main has moved on from the release: the closing run is now run flow-50, and
 `runs/signoff.csv` holds its main figures, written by `signoff run ...
 --record` (its own `--out`) on its final database (setup -3.655 ns, 9.23 m of
-wire, 110.4 mW). No release run, `make views` or views check was run on
-run flow-50's block.
+wire, 110.4 mW). The same record run on run flow-53's final database wrote
+the same 14 figures. No release run, `make views` or views check was run on
+the blocks of runs flow-50 and flow-53.
 
 ## Tools
 
