@@ -47,8 +47,12 @@ folder and ran the rest by hand on commit 7428247: the flow's
 the whole ``signoff run`` (its own ``--out``), ``make check-clocks``,
 ``make scan-sim`` on the final netlist and ``make xsim``.
 
-Its whole sign-off, with the kit's rule decks still running when this was
-written:
+Its whole sign-off took 95 minutes, most of it in the kit's rule decks:
+
+.. code-block:: text
+
+   SIGNOFF FAIL evb (not signed off): 24 passed; failed: routing, drc, lvs; open: antenna,
+   slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +69,9 @@ written:
    * - LVS
      - 1 short
      - passes
+   * - the kit's decks
+     - 1 (M2.b)
+     - passes (density not checked)
    * - setup, slow corner
      - -3.655 ns, 5,409 endpoints
      - -3.655 ns, 5,408 endpoints
@@ -83,9 +90,17 @@ written:
    * - ``make check-clocks``
      - ``core_clk`` 0.705 ns slow, 0.331 ns fast
      - the same figures
+   * - ``make scan-sim`` on the final netlist
+     - passes
+     - passes, 8 chains, 0 mismatches
+   * - ``make xsim``
+     - passes
+     - passes
 
-The routing and LVS checks failed only on their pending rows, which had
-nothing left under them, and both rows are removed. The new rounds moved
+The routing, LVS and DRC checks failed only on their pending rows, which had
+nothing left under them, and the three rows are removed. A record run
+(``--record --only``, its own ``--out``) on this database wrote the same 14
+figures as on run flow-50. The new rounds moved
 wires only, so setup, hold and the electrical figures stayed where run
 flow-50 left them. The cells are those of run flow-50, so the picture in the
 README stands for both runs.

@@ -497,5 +497,5 @@ standard-cell area, repair buffers and taps included, macros aside.
      - -4,509
      - met in the functional mode; -0.04 fast in the shift mode (routed)
      - 0
-     - 0 (router's checker); routing check and LVS pass
+     - 0 (router's checker); routing check, LVS and the kit's decks pass
      - 1,787,130

@@ -42,8 +42,11 @@ sign-off on run flow-50's routed database after the route stage's new step,
 the router again in a session of its own, which was run by hand on that
 database. The route stage has not yet been rebuilt by `make` with the step
 (see the run record). The router's checker leaves no violation, and
-sign-off's routing and LVS checks pass. Setup, hold, the antenna nets, the
-electrical figures and the clock report are those of run flow-50.
+sign-off's routing, LVS and DRC checks pass (the kit's decks, density not
+checked). Its verdict is SIGNOFF FAIL with 24 checks passed: routing, drc
+and lvs failed only on their pending rows, now removed, and antenna, slack
+and electrical are open. Setup, hold, the antenna nets, the electrical
+figures and the clock report are those of run flow-50.
 
 This round of work changed the following, each with its run record in `runs/`:
 
@@ -81,7 +84,7 @@ otherwise.
 | scan shift at 25 MHz | setup and hold met | setup met; hold -0.043 ns at one endpoint (`stragglers_sent` counter into `axil_rdata[17]`, not met) | c73d8ae, flow-50 |
 | static IR drop | within 3% per rail | 0.17% (2.01 mV) worst on `VDD`, 0.12% on `VSS`, sign-off's static analysis with the workload's activity and ideal supplies at the TopMetal2 pins (met) | c73d8ae, flow-50 |
 | power | (no target; the workload's activity) | 110.4 mW: clock 46.6, sequential 33.1, combinational 17.0, macros 13.7 mW | c73d8ae, flow-50 |
-| DRC and LVS | no violation (IHP: no waiver) | the kit's decks 1 (Metal2 space, density not checked); router's checker 44 (35 Metal5 shorts, 34 of them over the banks); sign-off's routing check 2; LVS 1 short (not met). Run flow-47: 6, 231 and 29. Run flow-53, the same cells after the router's new step: router's checker 0, sign-off's routing check and LVS pass; the kit's decks were still running at this commit | c73d8ae, flow-50; 7428247, flow-53 |
+| DRC and LVS | no violation (IHP: no waiver) | the kit's decks 1 (Metal2 space, density not checked); router's checker 44 (35 Metal5 shorts, 34 of them over the banks); sign-off's routing check 2; LVS 1 short (not met). Run flow-47: 6, 231 and 29. Run flow-53, the same cells after the router's new step: router's checker 0, sign-off's routing check, LVS and the kit's decks pass (density not checked) | c73d8ae, flow-50; 7428247, flow-53 |
 | antennas | no violation | 15 nets over the ratio (not met; 108 on run flow-47) | c73d8ae, flow-50 |
 | clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the SPEF: core_clk 0.705 ns slow (not met), 0.331 ns fast; link_clk 0.368 ns slow, 0.184 ns fast; reg_clk 0.012 ns; macro leads 0.72 to 0.80 ns at the slow corner (met); sign-off: port register skew 0.256 ns and clock slew 140 ps worst (passed) | c73d8ae, flow-50 |
 | outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | c73d8ae, flow-50 |
@@ -93,7 +96,7 @@ otherwise.
 | release read latency | at most 4 cycles | 4 on the RTL; 4 on the final netlist | c73d8ae, flow-50 (sign-off bench and gate-level bench) |
 | sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL, with 244 bank conflicts per 1000 cycles (`make throughput`); 1000 and 1000 on the final netlist (four seeds) | c73d8ae, flow-50 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
 | withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | 57e8ca4, `make ci` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL at flow-50, not signed off: 22 checks passed (among them equiv, gatesim, crossings, structure, grid, ir, power, macros, mutants, goals and rtl); routing, antenna, drc, lvs, slack and electrical open; clocks and record failed on their pending rows alone, which are now removed | c73d8ae, flow-50 (the whole `make signoff`) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL at flow-53 (7428247), 24 checks passed, antenna, slack and electrical open, routing, drc and lvs failed on their pending rows alone, which are now removed. SIGNOFF FAIL at flow-50, not signed off: 22 checks passed (among them equiv, gatesim, crossings, structure, grid, ir, power, macros, mutants, goals and rtl); routing, antenna, drc, lvs, slack and electrical open; clocks and record failed on their pending rows alone, which are now removed | 7428247, flow-53; c73d8ae, flow-50 (the whole `make signoff`) |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the bench runs of `design.json` on the RTL.
