@@ -11,7 +11,7 @@ seven SRAM macros.
 ![Routed block](runs/evb_routed.png)
 
 The picture is the routed block of run flow-50 (commit c73d8ae), drawn from
-its database by `make picture-routed`: the macros in grey, the standard
+its database with the commands of `make picture-routed`: the macros in grey, the standard
 cells coloured by unit (ports, lookup and descriptors, allocator, write
 steering, read path, track stage, register block) and the routing left out.
 
