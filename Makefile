@@ -292,14 +292,26 @@ check-clocks-fault: place
 	    echo "check-clocks: the placed block without a tree passed"; exit 1; fi
 	@grep -m3 "FAIL" $(BUILD)/clocks_fault.log | sed 's/^/check-clocks: placed block: /'
 
-# the whole sign-off on the final database, then the project's own checks
+# The whole sign-off on the final database, then the project's own checks. Every check runs; the
+# target then fails unless the verdict is PASS, or OPEN with rows standing in signoff/pending, and
+# every own check passed.
 signoff: final
-	-signoff run signoff/evb.toml -j $(NUM_CORES) --out build/signoff/whole 2>&1 | tee build/signoff-whole.log
-	-$(MAKE) --no-print-directory check-clocks
-	-$(MAKE) --no-print-directory check-clocks-fault
-	-$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(RESULTS)/6_final.odb
-	-$(MAKE) --no-print-directory xsim
-	@grep -E "^SIGNOFF (PASS|OPEN|FAIL|ERROR)" build/signoff-whole.log || { echo "signoff: no verdict found"; exit 1; }
+	@mkdir -p build; failed=""; \
+	    signoff run signoff/evb.toml -j $(NUM_CORES) --out build/signoff/whole 2>&1 | tee build/signoff-whole.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || failed="$$failed signoff-run"; \
+	    for check in check-clocks check-clocks-fault "scan-sim SCAN_SIM_ODB=$(RESULTS)/6_final.odb" xsim; do \
+	        $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	    done; \
+	    verdict=$$(grep -oE "^SIGNOFF (PASS|OPEN|FAIL|ERROR)" build/signoff-whole.log | tail -1); \
+	    pending=$$(grep -cE "^[^#[:space:]]" signoff/pending 2>/dev/null); \
+	    case "$$verdict" in \
+	        "SIGNOFF PASS") ;; \
+	        "SIGNOFF OPEN") test "$${pending:-0}" -gt 0 || failed="$$failed verdict-open-without-pending-rows" ;; \
+	        "") failed="$$failed no-verdict" ;; \
+	        *) failed="$$failed verdict" ;; \
+	    esac; \
+	    echo "signoff: verdict '$${verdict:-none}', $${pending:-0} pending rows, failed:$${failed:- none}"; \
+	    test -z "$$failed"
 
 # small picture of the routed block, from the final database, without the signal wires
 picture-routed: final
