@@ -6,6 +6,8 @@ source $::env(LAYER_PARASITICS_FILE)
 foreach iterm $::evb_port_buffer_inputs {
   $iterm connect $::evb_reg_clock_net
 }
+source [file join [file dirname [info script]] clock_leaves.tcl]
+detailed_placement
 source [file join [file dirname [info script]] clock_taps.tcl]
 
 # Port budgets now count from the registers' mean arrival, so the SDC is read again.
