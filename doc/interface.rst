@@ -215,9 +215,11 @@ header and carry the event number:
      - payload
 
 ``src_tlast`` marks the last beat. A fragment holds at least 2 beats and at
-most 960 beats. The block keeps its full rate for fragments of 5 beats or
+most 960 beats. The block keeps its full rate for fragments of 6 beats or
 more. Shorter ones are handled correctly, but the rate is not guaranteed for
-them (see the specification, section Port budgets).
+them (see the specification, section Port budgets). The full rate needs
+``SRC_FIFO_DEPTH`` 8 (the default) or 16. At depth 4 each port takes at most
+four beats in five ``link_clk`` cycles at the rated clocks.
 
 - A fragment whose ``src_tlast`` comes on beat 0 is malformed. It is dropped
   and counted in ``ERRORS``.

@@ -925,12 +925,17 @@ flip-flops, 350 clock gates), twice the 32,000 that the plan assumed, so the
 core is about 2400 by 1486 um instead of 2000 by 1250 um (runs flow-08 to
 flow-10). Most
 of the difference is the lookup, whose 64 descriptors keep their changing
-fields in flops with a 64-way write and read path each. ``SRC_FIFO_DEPTH``
-stays at 8 although 4 would come nearer the plan's count: with 4 the
-saturation run sustained only 944 writes and 952 reads per 1000 cycles
-(commit 8b823e3 with the parameter's default set to 4), because the FIFO
-cannot cover the round trip of its synchronized pointers at the source rate.
-Depth 8 sustains 1000 and 1000.
+fields in flops with a 64-way write and read path each.
+
+``SRC_FIFO_DEPTH`` stays at 8 although 4 would come nearer the plan's count,
+because a FIFO entry is free again only five ``link_clk`` cycles after it was
+written. At the rated clocks the write pointer crosses in three ``core_clk``
+cycles and the packer reads the beat in the fourth, 25.5 to 34 ns after the
+write and so just after the next link edge. The read pointer then crosses on
+the two link edges after that, and ``src_tready`` rises on the edge after
+those. With depth 4 a port therefore takes at most four beats in five
+``link_clk`` cycles, 32.1 million a second against the 40.08 million that a
+source sends. Depth 8 or 16 covers the round trip and keeps the full rate.
 
 The bank strips block Metal1 to Metal4, so Metal5 is the only signal layer
 over them. Every net between a channel and the center region crosses a bank

@@ -134,7 +134,8 @@ checks one after the other on the machine of that time, had taken 23 minutes
 
 Every stage estimates wires with the figures of `flow/wire_rc.tcl`, which `flow/fit_wire_rc.py` writes from a routed DEF and its extracted SPEF. Each stage reruns when the content of its inputs changes. `NUM_CORES` (8)
 sets the threads of every tool, and `SRC_FIFO_DEPTH` (8) the source FIFO
-depth.
+depth. Depth 8 or 16 keeps the full source rate, while at 4 each port takes
+at most four beats in five `link_clk` cycles at the rated clocks.
 
 ## Release
 
