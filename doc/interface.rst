@@ -404,8 +404,8 @@ Where requests meet
        wait in its bank's queue, for example when an orphan is read at once
        while the event stream keeps the bank busy.
    * - a page pop against a splice of freed pages
-     - Both go ahead in the same cycle. At least two pages always stay on the
-       free list, so they never touch one address.
+     - Both go ahead in the same cycle. A page is popped only while the free
+       list holds more than two pages, so they never touch one address.
    * - an abort and a fragment header of different events, both waiting while
        the frontier is unset
      - The one taken first sets the frontier. Which one that is, is free.
@@ -527,7 +527,10 @@ core reset. They read as zero while the core is in reset.
 
 ``STATUS`` free pages counts the pages that a fragment can be given: the
 never-used pages of the allocator's counter, the free list and the pages held
-ready in the allocator. It reads 512 when the block holds no data.
+ready in the allocator. It reads 512 when the block holds no data. After a
+core reset all 512 pages are handed out from the counter before the free list
+is used, so in that first fill it can read 0. Once pages come from the free
+list, at least two stay on it.
 
 Resets
 ------

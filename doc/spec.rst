@@ -254,10 +254,10 @@ queued write of one address out of the same cycle.
 Freed pages are spliced at the tail of the free list by one write on port B
 (the old tail's next field gets the first freed page), after the last read of
 those pages has been issued. A chain of any length is spliced in one write,
-because its first and last page and its page count are known. At least two
-pages always stay on the list, because a read and a write of one address on
-the two ports in one cycle are undefined. The first splice after a reset sets
-the list's head without a write.
+because its first and last page and its page count are known. Once pages come
+from the list, at least two always stay on it, because a read and a write of
+one address on the two ports in one cycle are undefined. The first splice
+after a reset sets the list's head without a write.
 
 Port budgets
 ------------
@@ -336,10 +336,14 @@ Fragment lengths and capacity
 
 A fragment holds 2 to 960 beats, and at least 6 beats for the full rate. The
 longest fragment is 60 pages, so eight unfinished fragments, one for each
-port, take at most 480 of the 510 pages that can be handed out. The pages of
-complete fragments are freed when their event is released or times out, so
-unfinished fragments can always be completed and the block never stalls on a
-full buffer.
+port, take at most 480 pages, fewer than the 510 that the allocator can hand
+out once pages come from the free list (all 512 in the first fill after a core
+reset). The pages of complete fragments are freed when their event is
+released, so a full buffer holds every port until a release frees pages.
+Events are released in order, each on its timeout at the latest, so the wait
+ends at the latest with the release of the oldest event that holds pages. A
+fragment of a released event that found no page leaves as an orphan once it is
+written.
 
 Every fragment starts on a new page, so the buffer holds much less than
 16 KiB of short fragments:
