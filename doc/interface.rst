@@ -415,14 +415,14 @@ Where requests meet
 Registers
 ---------
 
-The register block is an AXI4-Lite slave on ``axil_clk``. Every register is
-32 bits wide at a word address. Writes to a read-only register and to an
-unmapped address complete with ``axil_bresp`` SLVERR (2'b10) and change
-nothing. Reads of an unmapped address return zero with ``axil_rresp`` SLVERR.
-Other responses are OKAY. Byte strobes are honoured on the writable
-registers. A write needs its address and data, which may come in either order
-or together; its response follows in a later cycle. Reads and writes are
-independent, and their order against each other is free.
+The register block is an AXI4-Lite slave on ``axil_clk``. Every register is 32
+bits wide at a word address, and address bits 1..0 are ignored. Writes to a
+read-only register and to an unmapped address complete with ``axil_bresp``
+SLVERR (2'b10) and change nothing. Reads of an unmapped address return zero
+with ``axil_rresp`` SLVERR. Other responses are OKAY. Byte strobes are
+honoured on the writable registers. A write needs its address and data, which
+may come in either order or together; its response follows in a later cycle.
+Reads and writes are independent, and their order against each other is free.
 
 Counters are 32 bits, count on ``core_clk``, wrap, and are cleared by the
 core reset. They read as zero while the core is in reset.
@@ -445,14 +445,19 @@ core reset. They read as zero while the core is in reset.
      - ``SOURCE_ENABLE``
      - RW
      - 0x000000FF
-     - bits 7..0: sources that a release waits for
+     - bits 7..0: sources that a release waits for. Bits 31..8 read as zero
+       and ignore writes.
    * - 0x008
      - ``TIMEOUT``
      - RW
      - 0x00000040
-     - bits 9..0: event timeout in ticks of 16 core cycles; reads back as
-       written, and acts as 1 when written 0 and as 1020 when written above
-       1020
+     - bits 9..0: event timeout T in ticks of 16 core cycles. It reads back
+       as written, and acts as 1 when written 0 and as 1020 when written
+       above 1020. An event expires more than T-1 and less than T+5 ticks
+       after its first header is decided, and is released once it is at the
+       front of the event order. T is the value that the event at the front
+       took when it reached the front. Bits 31..10 read as zero and ignore
+       writes.
    * - 0x00C
      - ``STATUS``
      - RO
@@ -473,20 +478,21 @@ core reset. They read as zero while the core is in reset.
      - ``FRAGMENTS_IN``
      - RO
      - 0
-     - fragment headers decided
+     - fragment headers decided. A malformed fragment has no header and is
+       not counted.
    * - 0x01C
      - ``STRAGGLERS_SENT``
      - RO
      - 0
-     - packets sent on the straggler stream, truncation words included
+     - packets sent on the straggler stream
    * - 0x020
      - ``FRAGMENTS_DROPPED``
      - RO
      - 0
-     - fragments dropped: fragments of aborted events, fragments cut by a
-       link reset after their first beat reached the core (once each, also
-       when a truncation word closed them), straggler fragments closed for
-       waiting orphans, malformed fragments
+     - fragments dropped: fragments of aborted events that were in flight
+       when the abort was decided or came later, fragments cut by a link
+       reset after their first beat reached the core (once each, stragglers
+       included), malformed fragments
    * - 0x024
      - ``ABORTS``
      - RO
