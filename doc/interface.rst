@@ -557,9 +557,10 @@ Resets
        received whole. Configuration registers keep their values.
    * - ``link_rst_n``
      - Clears the source FIFOs and the inside-fragment state of all eight
-       ports. A fragment that was being received is dropped whole, and a
-       direct straggler that it cut is closed by a truncation word. Events
-       already stored are not touched.
+       ports. A fragment that was being received is dropped whole, also on
+       the straggler route. Events already stored are not touched. A source
+       must start a new fragment after the link reset, because its next beat
+       is taken as beat 0 of a header.
    * - ``axil_rst_n``
      - Returns ``SOURCE_ENABLE`` and ``TIMEOUT`` to their reset values. The
        core uses the new values from its next event boundary. Counters are not
