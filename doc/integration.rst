@@ -325,9 +325,11 @@ low for at least five ``link_clk`` cycles.
      - ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low, and so
        are ``axil_bvalid`` and ``axil_rvalid``. ``SOURCE_ENABLE`` and ``TIMEOUT`` return to
        their reset values at ``reg_clk`` edges. Counters are not touched.
-     - The channels become ready a few ``axil_clk`` cycles later, once the
-       configuration is out of reset. The core takes the new configuration
-       at its next event boundary.
+     - The channels become ready on the fifth ``axil_clk`` edge after
+       ``axil_rst_n`` rises, or the sixth when the rise comes too close to
+       an edge for the synchronizer, and take their first transfer on the
+       edge after. The configuration is out of reset by then. The core takes
+       the new configuration at its next event boundary.
 
 Note that the configuration registers take the register reset only at
 ``reg_clk`` edges. While ``core_rst_n`` is low ``axil_clk`` is stopped, so a
