@@ -215,9 +215,11 @@ header and carry the event number:
      - payload
 
 ``src_tlast`` marks the last beat. A fragment holds at least 2 beats and at
-most 960 beats. The block keeps its full rate for fragments of 5 beats or
+most 960 beats. The block keeps its full rate for fragments of 6 beats or
 more. Shorter ones are handled correctly, but the rate is not guaranteed for
-them (see the specification, section Port budgets).
+them (see the specification, section Port budgets). The full rate needs
+``SRC_FIFO_DEPTH`` 8 (the default) or 16. At depth 4 each port takes at most
+four beats in five ``link_clk`` cycles at the rated clocks.
 
 - A fragment whose ``src_tlast`` comes on beat 0 is malformed. It is dropped
   and counted in ``ERRORS``.
@@ -402,8 +404,8 @@ Where requests meet
        wait in its bank's queue, for example when an orphan is read at once
        while the event stream keeps the bank busy.
    * - a page pop against a splice of freed pages
-     - Both go ahead in the same cycle. At least two pages always stay on the
-       free list, so they never touch one address.
+     - Both go ahead in the same cycle. A page is popped only while the free
+       list holds more than two pages, so they never touch one address.
    * - an abort and a fragment header of different events, both waiting while
        the frontier is unset
      - The one taken first sets the frontier. Which one that is, is free.
@@ -413,14 +415,14 @@ Where requests meet
 Registers
 ---------
 
-The register block is an AXI4-Lite slave on ``axil_clk``. Every register is
-32 bits wide at a word address. Writes to a read-only register and to an
-unmapped address complete with ``axil_bresp`` SLVERR (2'b10) and change
-nothing. Reads of an unmapped address return zero with ``axil_rresp`` SLVERR.
-Other responses are OKAY. Byte strobes are honoured on the writable
-registers. A write needs its address and data, which may come in either order
-or together; its response follows in a later cycle. Reads and writes are
-independent, and their order against each other is free.
+The register block is an AXI4-Lite slave on ``axil_clk``. Every register is 32
+bits wide at a word address, and address bits 1..0 are ignored. Writes to a
+read-only register and to an unmapped address complete with ``axil_bresp``
+SLVERR (2'b10) and change nothing. Reads of an unmapped address return zero
+with ``axil_rresp`` SLVERR. Other responses are OKAY. Byte strobes are
+honoured on the writable registers. A write needs its address and data, which
+may come in either order or together; its response follows in a later cycle.
+Reads and writes are independent, and their order against each other is free.
 
 Counters are 32 bits, count on ``core_clk``, wrap, and are cleared by the
 core reset. They read as zero while the core is in reset.
@@ -443,14 +445,19 @@ core reset. They read as zero while the core is in reset.
      - ``SOURCE_ENABLE``
      - RW
      - 0x000000FF
-     - bits 7..0: sources that a release waits for
+     - bits 7..0: sources that a release waits for. Bits 31..8 read as zero
+       and ignore writes.
    * - 0x008
      - ``TIMEOUT``
      - RW
      - 0x00000040
-     - bits 9..0: event timeout in ticks of 16 core cycles; reads back as
-       written, and acts as 1 when written 0 and as 1020 when written above
-       1020
+     - bits 9..0: event timeout T in ticks of 16 core cycles. It reads back
+       as written, and acts as 1 when written 0 and as 1020 when written
+       above 1020. An event expires more than T-1 and less than T+5 ticks
+       after its first header is decided, and is released once it is at the
+       front of the event order. T is the value that the event at the front
+       took when it reached the front. Bits 31..10 read as zero and ignore
+       writes.
    * - 0x00C
      - ``STATUS``
      - RO
@@ -471,20 +478,21 @@ core reset. They read as zero while the core is in reset.
      - ``FRAGMENTS_IN``
      - RO
      - 0
-     - fragment headers decided
+     - fragment headers decided. A malformed fragment has no header and is
+       not counted.
    * - 0x01C
      - ``STRAGGLERS_SENT``
      - RO
      - 0
-     - packets sent on the straggler stream, truncation words included
+     - packets sent on the straggler stream
    * - 0x020
      - ``FRAGMENTS_DROPPED``
      - RO
      - 0
-     - fragments dropped: fragments of aborted events, fragments cut by a
-       link reset after their first beat reached the core (once each, also
-       when a truncation word closed them), straggler fragments closed for
-       waiting orphans, malformed fragments
+     - fragments dropped: fragments of aborted events that were in flight
+       when the abort was decided or came later, fragments cut by a link
+       reset after their first beat reached the core (once each, stragglers
+       included), malformed fragments
    * - 0x024
      - ``ABORTS``
      - RO
@@ -525,7 +533,10 @@ core reset. They read as zero while the core is in reset.
 
 ``STATUS`` free pages counts the pages that a fragment can be given: the
 never-used pages of the allocator's counter, the free list and the pages held
-ready in the allocator. It reads 512 when the block holds no data.
+ready in the allocator. It reads 512 when the block holds no data. After a
+core reset all 512 pages are handed out from the counter before the free list
+is used, so in that first fill it can read 0. Once pages come from the free
+list, at least two stay on it.
 
 Resets
 ------
@@ -546,9 +557,10 @@ Resets
        received whole. Configuration registers keep their values.
    * - ``link_rst_n``
      - Clears the source FIFOs and the inside-fragment state of all eight
-       ports. A fragment that was being received is dropped whole, and a
-       direct straggler that it cut is closed by a truncation word. Events
-       already stored are not touched.
+       ports. A fragment that was being received is dropped whole, also on
+       the straggler route. Events already stored are not touched. A source
+       must start a new fragment after the link reset, because its next beat
+       is taken as beat 0 of a header.
    * - ``axil_rst_n``
      - Returns ``SOURCE_ENABLE`` and ``TIMEOUT`` to their reset values. The
        core uses the new values from its next event boundary. Counters are not

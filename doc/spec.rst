@@ -254,10 +254,10 @@ queued write of one address out of the same cycle.
 Freed pages are spliced at the tail of the free list by one write on port B
 (the old tail's next field gets the first freed page), after the last read of
 those pages has been issued. A chain of any length is spliced in one write,
-because its first and last page and its page count are known. At least two
-pages always stay on the list, because a read and a write of one address on
-the two ports in one cycle are undefined. The first splice after a reset sets
-the list's head without a write.
+because its first and last page and its page count are known. Once pages come
+from the list, at least two always stay on it, because a read and a write of
+one address on the two ports in one cycle are undefined. The first splice
+after a reset sets the list's head without a write.
 
 Port budgets
 ------------
@@ -336,10 +336,14 @@ Fragment lengths and capacity
 
 A fragment holds 2 to 960 beats, and at least 6 beats for the full rate. The
 longest fragment is 60 pages, so eight unfinished fragments, one for each
-port, take at most 480 of the 510 pages that can be handed out. The pages of
-complete fragments are freed when their event is released or times out, so
-unfinished fragments can always be completed and the block never stalls on a
-full buffer.
+port, take at most 480 pages, fewer than the 510 that the allocator can hand
+out once pages come from the free list (all 512 in the first fill after a core
+reset). The pages of complete fragments are freed when their event is
+released, so a full buffer holds every port until a release frees pages.
+Events are released in order, each on its timeout at the latest, so the wait
+ends at the latest with the release of the oldest event that holds pages. A
+fragment of a released event that found no page leaves as an orphan once it is
+written.
 
 Every fragment starts on a new page, so the buffer holds much less than
 16 KiB of short fragments:
@@ -925,12 +929,17 @@ flip-flops, 350 clock gates), twice the 32,000 that the plan assumed, so the
 core is about 2400 by 1486 um instead of 2000 by 1250 um (runs flow-08 to
 flow-10). Most
 of the difference is the lookup, whose 64 descriptors keep their changing
-fields in flops with a 64-way write and read path each. ``SRC_FIFO_DEPTH``
-stays at 8 although 4 would come nearer the plan's count: with 4 the
-saturation run sustained only 944 writes and 952 reads per 1000 cycles
-(commit 8b823e3 with the parameter's default set to 4), because the FIFO
-cannot cover the round trip of its synchronized pointers at the source rate.
-Depth 8 sustains 1000 and 1000.
+fields in flops with a 64-way write and read path each.
+
+``SRC_FIFO_DEPTH`` stays at 8 although 4 would come nearer the plan's count,
+because a FIFO entry is free again only five ``link_clk`` cycles after it was
+written. At the rated clocks the write pointer crosses in three ``core_clk``
+cycles and the packer reads the beat in the fourth, 25.5 to 34 ns after the
+write and so just after the next link edge. The read pointer then crosses on
+the two link edges after that, and ``src_tready`` rises on the edge after
+those. With depth 4 a port therefore takes at most four beats in five
+``link_clk`` cycles, 32.1 million a second against the 40.08 million that a
+source sends. Depth 8 or 16 covers the round trip and keeps the full rate.
 
 The bank strips block Metal1 to Metal4, so Metal5 is the only signal layer
 over them. Every net between a channel and the center region crosses a bank
