@@ -1,7 +1,8 @@
 // State flops of one descriptor. The chain, tail and identity groups load
 // shared buses on clocks gated by their own write, so they need no hold mux.
 // The chain fields are valid only once chain_valid is set by the first append.
-// For an aborted descriptor the expired bit means retired from the order list.
+// The expired bit is set by the timeout scan for open and aborted descriptors
+// alike, and retired marks an aborted one that has left the order list.
 module evb_desc_entry (
     input  wire       clk,
     input  wire       rst_n,
@@ -63,6 +64,7 @@ module evb_desc_entry (
     localparam [1:0] STATE_RELEASING = 2'd2;
 
     reg        generation;
+    reg        retired;
     wire       chain_clk;
     wire       tail_clk;
     wire       identity_clk;
@@ -70,7 +72,6 @@ module evb_desc_entry (
     wire       tail_write;
     wire       status_write;
 
-    wire       retired      = (state == STATE_ABORTED) && expired;
     wire       passed       = pass_retired && retired;
     wire       unhold       = release_held && held && (generation == release_generation);
 
@@ -145,12 +146,14 @@ module evb_desc_entry (
             state       <= STATE_OPEN;
             chain_valid <= 1'b0;
             expired     <= 1'b0;
+            retired     <= 1'b0;
             done        <= 1'b0;
         end else if (insert) begin
             valid       <= 1'b1;
             state       <= insert_marker ? STATE_ABORTED : STATE_OPEN;
             chain_valid <= 1'b0;
             expired     <= 1'b0;
+            retired     <= 1'b0;
             done        <= 1'b0;
         end else begin
             if (free)
@@ -161,10 +164,10 @@ module evb_desc_entry (
                 state <= STATE_RELEASING;
             if (append)
                 chain_valid <= 1'b1;
-            if (mark_aborted)
-                expired <= 1'b0;
-            else if (set_expired || mark_retired)
+            if (set_expired)
                 expired <= 1'b1;
+            if (mark_retired)
+                retired <= 1'b1;
             if (mark_done || passed)
                 done <= 1'b1;
         end

@@ -1,9 +1,10 @@
 // Release sequencer at the head of the order list.
-// An aborted event or marker at the head is retired, and an open event is
-// released once every enabled source has appended or its timeout has expired.
-// Either way we read the head's row for its event number, which becomes the
-// frontier. A retired descriptor stays in its bucket until the next release
-// passes it. The source enable and timeout are copied at each new head.
+// An open event is released once every enabled source has appended or its
+// timeout has expired, and an aborted event or marker is retired once its
+// timeout has expired. Either way we read the head's row for its event number,
+// which becomes the frontier. A retired descriptor stays in its bucket until
+// the next release passes it. The source enable and timeout are copied at each
+// new head.
 module evb_release_seq (
     input  wire         clk,
     input  wire         rst_n,
@@ -128,7 +129,7 @@ module evb_release_seq (
                         shadow_timeout <= cfg_timeout;
                         shadow_current <= 1'b1;
                         shadow_desc    <= head;
-                    end else if (head_ready && head_aborted) begin
+                    end else if (head_ready && head_aborted && desc_expired[head]) begin
                         seq_retire <= 1'b1;
                         seq_desc   <= head;
                         seq_state  <= SEQ_READ;
@@ -314,11 +315,12 @@ module evb_release_seq (
     end
 
     // The write lands two cycles after the visit, so it is checked again against
-    // the present valid, state and expired bits. An abort, release or free in
-    // between cancels it, which matters most for an abort because there the
-    // expired bit means retired.
+    // the present valid, state and expired bits. A release or free in between
+    // cancels it. An abort does not, because an aborted event keeps the time
+    // of its insertion.
     wire [1:0] scan_state = desc_state[scan_desc * 2 +: 2];
+    wire       scan_waits = (scan_state == STATE_OPEN) || (scan_state == STATE_ABORTED);
 
-    assign scan_expire = scan_due && desc_valid[scan_desc] && (scan_state == STATE_OPEN) && !desc_expired[scan_desc];
+    assign scan_expire = scan_due && desc_valid[scan_desc] && scan_waits && !desc_expired[scan_desc];
 
 endmodule
