@@ -1,4 +1,7 @@
-// Register clock, core clock divided by two
+// Register clock, core clock divided by two.
+// The core reset pin stops the divider through a two-flop synchronizer, so
+// reg_clk stops low after a full high phase and starts again with a full low
+// phase. An asynchronous clear of the divider would cut a runt pulse instead.
 module evb_clock_divider (
     input  wire core_clk,
     input  wire rst_n,
@@ -6,14 +9,21 @@ module evb_clock_divider (
     output wire reg_clk
 );
 
-    reg divide_q;
+    wire run;
+    reg  divide_q;
 
-    always @(posedge core_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            divide_q <= 1'b0;
-        end else begin
-            divide_q <= ~divide_q;
-        end
+    // The synchronizer has no clear, because one would reach the divider's D
+    // input at any time. The reset pin must be held for three core_clk edges,
+    // which also sets the divider at power-up.
+    evb_sync u_stop_sync (
+        .clk(core_clk),
+        .rst_n(1'b1),
+        .d(rst_n),
+        .q(run)
+    );
+
+    always @(posedge core_clk) begin
+        divide_q <= run && !divide_q;
     end
 
     // test mode runs the register block on the core clock itself

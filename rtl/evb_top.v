@@ -89,7 +89,7 @@ module evb_top #(
 
     evb_clock_divider u_clock_divider (
         .core_clk(core_clk),
-        .rst_n(core_rst_sync_n),
+        .rst_n(core_rst_n),
         .scan_mode(scan_mode),
         .reg_clk(reg_clk)
     );
