@@ -83,10 +83,10 @@ reason = "FIFO rows, read on core_clk only once the synchronized write pointer s
 scheme = "reset"
 from = ["core_rst_n", "link_rst_n", "axil_rst_n"]
 modes = ["func"]
-reason = "reset pins, asserted asynchronously and released through two-flop reset synchronizers"
+reason = "reset pins, asserted asynchronously and released through two-flop reset synchronizers. core_rst_n also enters the clock divider's two-flop stop synchronizer, which has no clear, so that reg_clk stops only on a core_clk edge"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "link_rst_n", "axil_rst_n"]
 modes = ["shift"]
-reason = "in test mode the reset synchronizers pass the pins straight through, so that the tester controls the resets"
+reason = "in test mode the reset synchronizers pass the pins straight through, so that the tester controls the resets. The divider's stop synchronizer still samples core_rst_n, but the clock mux bypasses the divider"
