@@ -306,11 +306,17 @@ low for at least five ``link_clk`` cycles.
      - ``core_clk``
      - ``evt_tvalid`` and ``strag_tvalid`` fall, cutting any packet in
        progress. ``abort_ready`` falls, and every ``src_tready`` falls on the
-       third or fourth ``link_clk`` edge. ``axil_clk`` stops low. Open events
-       are lost and the counters are cleared.
-     - The sources accept beats again within 20 ``link_clk`` and 20
-       ``core_clk`` cycles, whichever is later. A source that was inside a
-       fragment has the rest of it, up to its ``src_tlast``, dropped.
+       third or fourth ``link_clk`` edge. ``axil_clk`` ends its phase and
+       stops low on the second or third ``core_clk`` edge after the pin falls
+       (third or fourth if it falls too close to an edge), never with a
+       phase shorter than one ``core_clk`` period. Open events are lost and
+       the counters are cleared. At power-up the pin must be held low for at
+       least three ``core_clk`` edges, which also sets the divider.
+     - ``axil_clk`` rises again on the third ``core_clk`` edge after the pin
+       rises, or the fourth if it rises too close to an edge. The sources
+       accept beats again within 20 ``link_clk`` and 20 ``core_clk`` cycles,
+       whichever is later. A source that was inside a fragment has the rest
+       of it, up to its ``src_tlast``, dropped.
    * - ``link_rst_n``
      - ``link_clk``
      - Every ``src_tready`` is low and the source FIFOs are empty. A fragment

@@ -360,11 +360,24 @@ event. Its outcome depends on the event's state when the abort is decided:
    * - already aborted
      - Nothing changes. Counted in ``ABORTS``.
 
-An aborted event and a marker keep their place in the event order. When
-they reach the front, the frontier moves to them as for a release, but their
-descriptor stays, so fragments of the event are still dropped, until the next
-event is released. After that, fragments of the event go to the straggler
+An aborted event and a marker keep their place in the event order. At the
+front they wait as an open event does, until their timeout has expired,
+counted from the time the event or marker was inserted. An event with a lower
+number that arrives meanwhile is inserted in front of them and released as
+usual. Once the timeout has expired, the frontier moves to the aborted event as
+for a release, but its descriptor stays until the next event is released and
+no fragment of the aborted event is in flight. It is freed earlier, once no
+fragment of it is in flight, when no descriptor is left for a new event. While
+the descriptor stays, in the order or after it has moved the frontier, a later
+fragment of the event is dropped and a repeated abort changes nothing and
+counts in ``ABORTS``. After that, fragments of the event go to the straggler
 stream, and a repeated abort counts in ``ABORTS_LATE``.
+
+For example, with ``TIMEOUT`` at 64 ticks (1,024 ``core_clk`` cycles) and
+event B+1 the last released, an abort of B+5 leaves a marker. Fragments of
+B+2 to B+4 that arrive 500 cycles later are built and sent in order, the
+fragment of B+5 is dropped, and B+6 is built and sent once the marker has been
+retired.
 
 ``abort_ready`` is low while an earlier abort is still waiting, for example
 for a free descriptor for its marker. It is also low during a core reset, and
@@ -544,6 +557,11 @@ Resets
        ``src_tlast``, dropped after the reset, and so has a fragment whose
        first beat is taken in those edges; the fragments after them are
        received whole. Configuration registers keep their values.
+       ``axil_clk`` completes its phase and stops low on the second or third
+       ``core_clk`` edge after ``core_rst_n`` falls, and rises again on the
+       third edge after ``core_rst_n`` rises (one edge later when the pin
+       changes too close to an edge for the synchronizer). No ``axil_clk``
+       phase is shorter than one ``core_clk`` period.
    * - ``link_rst_n``
      - Clears the source FIFOs and the inside-fragment state of all eight
        ports. A fragment that was being received is dropped whole, and a

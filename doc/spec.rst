@@ -513,19 +513,17 @@ number) and these flops:
    * - arrival
      - 10
      - coarse time of insertion
-   * - expired, chain done
-     - 1 + 1
-     - timeout seen (for an aborted descriptor: retired), release read
-       finished
+   * - expired, retired, chain done
+     - 1 + 1 + 1
+     - timeout seen, aborted descriptor retired from the order list, release
+       read finished
 
 Every change of descriptor state goes through L4, the append port or the
 release sequencer, and these never write one field in the same cycle.
 
-The expired bit of an aborted descriptor means that it has been retired, so
-an abort clears the bit. An open event that has expired behind the head and
-is then aborted therefore stays in the order list as an aborted event, and is
-retired only when it reaches the head. If the timeout scanner's write lands in
-the cycle of the abort, the abort wins and the bit stays clear.
+An abort leaves the expired bit as it is, because an aborted event keeps the
+time of its insertion. An open event that has expired behind the head and is
+then aborted is therefore retired as soon as it reaches the head.
 
 The append port picks its descriptor with ``ap_select``, a one-hot copy of
 ``ap_desc`` that the write steering registers together with it. Each
@@ -566,11 +564,16 @@ The sequencer looks at the head of the order list. It keeps a copy of the
 source enable mask and the timeout, and takes new values from the register
 block only when it moves on to a new head.
 
-- An aborted event or abort marker at the head is retired: the frontier takes
-  its number and it leaves the list, but it stays in its bucket, so that its
-  fragments are still dropped, until the next release moves the frontier past
-  it. It is freed then, once its count is zero. It is also freed, earlier, as
-  soon as no descriptor is left for an insert. Otherwise 64 aborts of absent
+- An aborted event or abort marker at the head is retired once its timeout
+  has expired, counted from its insertion as for an open event. Until then it
+  holds the head, and an event with a lower number that arrives meanwhile is
+  inserted in front of it by an order walk and released first. So the events
+  below an aborted number have as long to arrive as they would behind an open
+  head. At the retire the frontier takes its number and it leaves the list,
+  but it stays in its bucket, so that its fragments are still dropped, until
+  the next release moves the frontier past it. It is freed then, once its
+  count is zero. It is also freed, earlier, as soon as no descriptor is left
+  for an insert. Otherwise 64 aborts of absent
   events with no release between them would leave every descriptor holding a
   retired marker, and no event could be inserted or released again. After
   such an early free the event's late fragments leave as stragglers. The
@@ -601,12 +604,12 @@ A timeout scanner visits one descriptor a cycle. The descriptor's valid bit
 and insertion time are registered at the visit, the time since insertion, in
 ticks of 16 core cycles, is compared with the timeout in the next cycle, and
 that result is registered and sets the expired bit in the cycle after, but
-only if the descriptor is then still valid, open and not expired. A freed
-descriptor is held for at least seven cycles before it is inserted again, so
-a free after the visit always cancels the write. An abort, release or
-free landing in between cancels it, an abort in the cycle of the write wins
-over it (see Descriptors), and a descriptor inserted in between is
-not expired on that visit because it was free when it was compared. A visit
+only if the descriptor is then still valid, open or aborted, and not expired.
+A freed descriptor is held for at least seven cycles before it is inserted
+again, so a free after the visit always cancels the write. A release or free
+landing in between cancels it. An abort does not, because an aborted event
+keeps the time of its insertion. A descriptor inserted in between is not
+expired on that visit because it was free when it was compared. A visit
 every 64 cycles (four ticks) keeps the 10-bit arrival time from wrapping
 unseen as long as the timeout is at most 1020 ticks, so a larger setting is
 taken as 1020.
@@ -757,11 +760,20 @@ Resets and clocks
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer of its own domain. The register block's configuration registers
 see the assertion of ``axil_rst_n`` synchronized to ``reg_clk`` too, so that a
-register reset never changes the configuration in the middle of a cycle. The
-divider is cleared by the core reset, so ``axil_clk`` stops while the core is
-in reset. Paths between ``core_clk`` and ``reg_clk`` are timed as related
-clocks. Counters count on ``core_clk`` and the register block samples them
-there.
+register reset never changes the configuration in the middle of a cycle.
+
+The core reset stops the divider through a two-flop synchronizer of its own,
+which samples ``core_rst_n`` and has no clear. ``reg_clk`` therefore ends its
+high phase and stays low from the second or third ``core_clk`` edge after
+``core_rst_n`` falls, and rises again on the third edge after it rises (one
+edge later in each case when the pin changes too close to an edge). We avoid
+clearing the divider from the synchronized core reset, because that reset
+asserts at once and would cut a runt pulse into ``reg_clk`` and ``axil_clk``.
+The divider flop has no reset either, so a core reset of at least three
+``core_clk`` edges is needed at power-up to set it.
+
+Paths between ``core_clk`` and ``reg_clk`` are timed as related clocks.
+Counters count on ``core_clk`` and the register block samples them there.
 
 In scan shift the tester drives ``core_clk`` and ``link_clk`` at 25 MHz with
 ``scan_en`` and ``scan_mode`` high. ``scan_mode`` bypasses the divider and the
