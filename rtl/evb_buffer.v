@@ -17,19 +17,9 @@ module evb_buffer (
     input  wire [1:0]  wr_beats,
     input  wire        wr_first,
     input  wire        wr_last,
+    input  wire        wr_straggler,
     input  wire        wr_cancel,
     output wire [7:0]  wr_port_ready,
-
-    // direct straggler words from the arbiter
-    input  wire        sw_valid,
-    output wire        sw_ready,
-    input  wire [63:0] sw_data,
-    input  wire [1:0]  sw_beats,
-    input  wire        sw_last,
-    input  wire        sw_trunc,
-    input  wire        strag_claim,
-    output wire        strag_busy,
-    output wire        strag_cut,
 
     // append to the lookup
     output wire        ap_valid,
@@ -197,6 +187,7 @@ module evb_buffer (
         .wr_beats(wr_beats),
         .wr_first(wr_first),
         .wr_last(wr_last),
+        .wr_straggler(wr_straggler),
         .wr_cancel(wr_cancel),
         .wr_port_ready(wr_port_ready),
         .ap_valid(ap_valid),
@@ -257,10 +248,6 @@ module evb_buffer (
     wire [8:0]   capture_addr;
     wire [3:0]   event_held;
     wire [3:0]   strag_held;
-    wire         orphan_owner;
-    wire         orphan_waiting;
-    wire         orphan_end;
-    wire         orphan_in_flight;
     wire         out_event_push;
     wire         out_strag_push;
     wire [78:0]  out_word;
@@ -317,10 +304,6 @@ module evb_buffer (
         .capture_addr(capture_addr),
         .event_held(event_held),
         .strag_held(strag_held),
-        .orphan_owner(orphan_owner),
-        .orphan_waiting(orphan_waiting),
-        .orphan_end(orphan_end),
-        .orphan_in_flight(orphan_in_flight),
         .now(now),
         .out_event_push(out_event_push),
         .out_strag_push(out_strag_push),
@@ -418,38 +401,12 @@ module evb_buffer (
     );
 
     // output streams
-    wire        strag_push;
-    wire [78:0] strag_word;
     wire        event_track;
     wire [3:0]  event_stamp;
     wire        event_fresh;
     wire        strag_track;
     wire [3:0]  strag_stamp;
     wire        strag_fresh;
-
-    evb_out_strag_merge u_merge (
-        .clk(clk),
-        .rst_n(rst_n),
-        .sw_valid(sw_valid),
-        .sw_ready(sw_ready),
-        .sw_data(sw_data),
-        .sw_beats(sw_beats),
-        .sw_last(sw_last),
-        .sw_trunc(sw_trunc),
-        .strag_claim(strag_claim),
-        .strag_busy(strag_busy),
-        .strag_cut(strag_cut),
-        .orphan_waiting(orphan_waiting),
-        .orphan_end(orphan_end),
-        .orphan_in_flight(orphan_in_flight),
-        .orphan_almost_full(orphan_almost_full),
-        .orphan_owner(orphan_owner),
-        .orphan_push(out_strag_push),
-        .orphan_word(out_word),
-        .strag_full(strag_held[3]),
-        .queue_push(strag_push),
-        .queue_word(strag_word)
-    );
 
     evb_out_queue u_event_queue (
         .clk(clk),
@@ -469,23 +426,29 @@ module evb_buffer (
         .fresh(event_fresh)
     );
 
+    // Every straggler packet is one whole fragment, so strag_tuser is tied low
+    // and the queue's copy of the bit is left open.
+    /* verilator lint_off PINCONNECTEMPTY */
     evb_out_queue u_strag_queue (
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .push(strag_push),
-        .push_word(strag_word),
+        .push(out_strag_push),
+        .push_word(out_word),
         .ready(strag_tready),
         .held(strag_held),
         .tdata(strag_tdata),
         .tkeep(strag_tkeep),
-        .tuser(strag_tuser),
+        .tuser(),
         .tlast(strag_tlast),
         .tvalid(strag_tvalid),
         .track(strag_track),
         .stamp(strag_stamp),
         .fresh(strag_fresh)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign strag_tuser = 1'b0;
 
     // monitors: latency of reads that found their stream empty and ready
     wire event_timed = evt_tvalid & evt_tready & event_fresh & event_track;

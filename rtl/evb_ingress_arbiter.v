@@ -1,13 +1,11 @@
 // Ingress arbiter between the eight source ports, the lookup and the buffer.
 // Headers are granted round robin into one output register towards the
-// lookup. One word a cycle leaves: the straggler path's word when it is
-// taken, otherwise a buffer word, round robin over the ports whose ready bit
-// the buffer gives, into a register that the write steering works from in
+// lookup. One word a cycle is granted, round robin over the ports whose ready
+// bit the buffer gives, into a register that the write steering works from in
 // the next cycle. The port in that register is left out of the round, since
 // its ready bit does not yet count the word, and it pops the word only then,
-// from a one-hot copy of that register. A straggler grant pops at once. A
-// port that was told to retry is left out of the header round for a few
-// cycles, so that the other ports go first.
+// from a one-hot copy of that register. A port that was told to retry is left
+// out of the header round for a few cycles, so that the other ports go first.
 module evb_ingress_arbiter (
     input  wire         clk,
     input  wire         rst_n,
@@ -25,7 +23,6 @@ module evb_ingress_arbiter (
     input  wire [7:0]   port_word_last,
     input  wire [7:0]   port_word_cut,
     input  wire [47:0]  port_word_desc,
-    output wire [7:0]   port_word_grant,
     output wire [7:0]   port_word_staged,
 
     // lookup
@@ -46,15 +43,9 @@ module evb_ingress_arbiter (
     output wire [1:0]   wr_beats,
     output wire         wr_first,
     output wire         wr_last,
+    output wire         wr_straggler,
     output wire         wr_cancel,
-    input  wire [7:0]   wr_port_ready,
-
-    output wire         sw_valid,
-    input  wire         sw_ready,
-    output wire [63:0]  sw_data,
-    output wire [1:0]   sw_beats,
-    output wire         sw_last,
-    output wire         sw_trunc
+    input  wire [7:0]   wr_port_ready
 );
 
     localparam [1:0] KIND_RETRY = 2'd3;
@@ -139,24 +130,6 @@ module evb_ingress_arbiter (
     assign hdr_port = hdr_port_q;
     assign hdr_evn = hdr_evn_q;
 
-    // straggler word
-    // Only the port that holds the direct straggler path has straggler words,
-    // and sw_valid never waits for sw_ready. A word taken on the straggler
-    // path uses the cycle's word slot, so the buffer gets no word then.
-    wire [7:0] straggler_request = port_word_request & port_word_straggler;
-    reg  [2:0] straggler_choice;
-
-    always @* begin
-        straggler_choice = 3'd0;
-        for (step = 7; step >= 0; step = step - 1) begin
-            if (straggler_request[step]) begin
-                straggler_choice = step[2:0];
-            end
-        end
-    end
-
-    wire straggler_take = (straggler_request != 8'd0) && sw_ready;
-
     // buffer word round robin
     // The round is built from one-hot terms, because the ready bits arrive
     // late in the cycle and only the last gates should wait for them. Ports
@@ -170,7 +143,7 @@ module evb_ingress_arbiter (
     reg  [2:0] word_choice;
     integer    other;
 
-    wire [7:0] word_candidate = port_word_request & ~port_word_straggler & ~stage_grant;
+    wire [7:0] word_candidate = port_word_request & ~stage_grant;
     wire [7:0] word_eligible = word_candidate & wr_port_ready;
     wire       word_found = (word_eligible != 8'd0);
 
@@ -195,19 +168,14 @@ module evb_ingress_arbiter (
         end
     end
 
-    wire       buffer_take = word_found && !straggler_take;
-    wire [7:0] buffer_grant = straggler_take ? 8'd0 : word_pick;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_after_q <= 8'd0;
-        end else if (buffer_take) begin
+        end else if (word_found) begin
             word_after_q <= word_after_next;
         end
     end
 
-    // grants back to the ports
-    assign port_word_grant = straggler_take ? (8'd1 << straggler_choice) : 8'd0;
     assign port_word_staged = stage_grant;
 
     // fields of the picked word
@@ -215,6 +183,7 @@ module evb_ingress_arbiter (
     reg [1:0]  word_beats;
     reg        word_first;
     reg        word_last;
+    reg        word_straggler;
     reg        word_cut;
 
     always @* begin
@@ -222,12 +191,14 @@ module evb_ingress_arbiter (
         word_beats = 2'd0;
         word_first = 1'b0;
         word_last = 1'b0;
+        word_straggler = 1'b0;
         word_cut = 1'b0;
         for (step = 0; step < 8; step = step + 1) begin
             word_desc = word_desc | (port_word_desc[step*6 +: 6] & {6{word_pick[step]}});
             word_beats = word_beats | (port_word_beats[step*2 +: 2] & {2{word_pick[step]}});
             word_first = word_first | (port_word_first[step] & word_pick[step]);
             word_last = word_last | (port_word_last[step] & word_pick[step]);
+            word_straggler = word_straggler | (port_word_straggler[step] & word_pick[step]);
             word_cut = word_cut | (port_word_cut[step] & word_pick[step]);
         end
     end
@@ -239,6 +210,7 @@ module evb_ingress_arbiter (
     reg [1:0]  stage_beats;
     reg        stage_first;
     reg        stage_last;
+    reg        stage_straggler;
     reg        stage_cut;
 
     always @(posedge clk or negedge rst_n) begin
@@ -247,9 +219,9 @@ module evb_ingress_arbiter (
             stage_port <= 3'd0;
             stage_grant <= 8'd0;
         end else begin
-            stage_valid <= buffer_take;
-            stage_grant <= buffer_grant;
-            if (buffer_take) begin
+            stage_valid <= word_found;
+            stage_grant <= word_pick;
+            if (word_found) begin
                 stage_port <= word_choice;
             end
         end
@@ -263,6 +235,7 @@ module evb_ingress_arbiter (
             stage_beats <= word_beats;
             stage_first <= word_first;
             stage_last <= word_last;
+            stage_straggler <= word_straggler;
             stage_cut <= word_cut;
         end
     end
@@ -286,13 +259,7 @@ module evb_ingress_arbiter (
     assign wr_beats = stage_beats;
     assign wr_first = stage_first;
     assign wr_last = stage_last;
+    assign wr_straggler = stage_straggler;
     assign wr_cancel = stage_cut;
-
-    // sw_data follows the straggler port, so it holds the straggler word in every cycle
-    assign sw_valid = (straggler_request != 8'd0);
-    assign sw_data = port_word_data[straggler_choice*64 +: 64];
-    assign sw_beats = port_word_beats[straggler_choice*2 +: 2];
-    assign sw_last = port_word_last[straggler_choice];
-    assign sw_trunc = port_word_cut[straggler_choice];
 
 endmodule

@@ -25,9 +25,6 @@ module evb_lookup (
     output reg  [1:0]  route_kind,
     output reg  [5:0]  route_desc,
 
-    output reg         strag_claim,
-    input  wire        strag_busy,
-
     input  wire        ap_valid,
     input  wire [5:0]  ap_desc,
     input  wire [63:0] ap_select,
@@ -337,7 +334,6 @@ module evb_lookup (
 
     wire         after_frontier    = seq_remove ? after_removed : (!frontier_valid || after_set_frontier);
 
-    wire         strag_taken       = strag_busy || strag_claim;
     wire         fc_idle           = !fc_load && !fc_valid;
     wire         writeback_go;
     wire         writeback_full    = writeback_valid && !writeback_go;
@@ -348,7 +344,6 @@ module evb_lookup (
     wire         new_event         = absent && after_frontier;
     wire         buffer_hit        = hit && hit_open && !hit_full;
     wire         want_straggler    = (hit && hit_releasing) || (absent && !after_frontier);
-    wire         straggler_ok      = want_straggler && !strag_taken;
     wire         drop_hit          = hit && hit_aborted;
 
     wire         header_decide     = decide && !dec_abort;
@@ -366,7 +361,7 @@ module evb_lookup (
             header_route = ROUTE_RETRY;
         else if (buffer_hit || (new_event && insert_ok))
             header_route = ROUTE_BUFFER;
-        else if (straggler_ok)
+        else if (want_straggler)
             header_route = ROUTE_STRAGGLER;
         else if (drop_hit)
             header_route = ROUTE_DROP;
@@ -725,13 +720,11 @@ module evb_lookup (
             route_port  <= 3'd0;
             route_kind  <= ROUTE_BUFFER;
             route_desc  <= 6'd0;
-            strag_claim <= 1'b0;
         end else begin
             route_valid <= header_decide;
             route_port  <= dec_port;
             route_kind  <= header_route;
             route_desc  <= hit ? hit_desc : alloc_desc;
-            strag_claim <= header_decide && (header_route == ROUTE_STRAGGLER);
         end
     end
 

@@ -70,10 +70,6 @@ module evb_read_engine (
     // output queues
     input  wire [3:0]   event_held,
     input  wire [3:0]   strag_held,
-    input  wire         orphan_owner,
-    output wire         orphan_waiting,
-    output wire         orphan_end,
-    output wire         orphan_in_flight,
     input  wire [3:0]   now,
     output wire         out_event_push,
     output wire         out_strag_push,
@@ -115,7 +111,6 @@ module evb_read_engine (
         .chain_tail(rl_tail),
         .chain_pages(rl_pages),
         .chain_payload({rl_desc, rl_timeout, rl_enable, rl_mask, rl_evn}),
-        .chain_pending(),
         .fetch_request(fetch_event_request),
         .fetch_page(fetch_event_page),
         .fetch_grant(fetch_event_grant),
@@ -166,7 +161,6 @@ module evb_read_engine (
     wire [1:0]   orphan_bank;
     wire [7:0]   orphan_keep;
     wire         orphan_user;
-    wire         orphan_last_word;
     wire         orphan_issue;
     wire         orphan_done_valid;
     wire         orphan_done_splice;
@@ -205,7 +199,6 @@ module evb_read_engine (
         .chain_tail(orphan_entries[14:6]),
         .chain_pages({4'd0, orphan_entries[5:0]}),
         .chain_payload(1'b0),
-        .chain_pending(orphan_waiting),
         .fetch_request(fetch_orphan_request),
         .fetch_page(fetch_orphan_page),
         .fetch_grant(fetch_orphan_grant),
@@ -216,7 +209,7 @@ module evb_read_engine (
         .word_bank(orphan_bank),
         .word_keep(orphan_keep),
         .word_user(orphan_user),
-        .word_last(orphan_last_word),
+        .word_last(),
         .word_payload(),
         .word_issue(orphan_issue),
         .done_valid(orphan_done_valid),
@@ -263,7 +256,7 @@ module evb_read_engine (
     wire [2:0] event_ahead = event_count + {2'd0, event_flight1} + {2'd0, event_flight2};
     wire [2:0] strag_ahead = strag_count + {2'd0, strag_flight1} + {2'd0, strag_flight2};
     wire       event_can = event_valid & (event_ahead < 3'd4);
-    wire       orphan_can = orphan_valid & orphan_owner & (strag_ahead < 3'd4);
+    wire       orphan_can = orphan_valid & (strag_ahead < 3'd4);
 
     // take turns when both streams can go
     reg  issue_turn;
@@ -283,9 +276,6 @@ module evb_read_engine (
     wire [63:0] hit_data = hold_hit_data[64*capture_bank +: 64];
     wire        track = event_issue ? ~event_held[0] & ~event_flight1 & ~event_flight2
                                     : ~strag_held[0] & ~strag_flight1 & ~strag_flight2;
-
-    assign orphan_end = orphan_issue & orphan_last_word;
-    assign orphan_in_flight = strag_flight1 | strag_flight2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

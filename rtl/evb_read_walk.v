@@ -22,7 +22,6 @@ module evb_read_walk #(
     input  wire [8:0]         chain_tail,
     input  wire [9:0]         chain_pages,
     input  wire [PAYLOAD-1:0] chain_payload,
-    output wire               chain_pending,
 
     // link reads
     output wire               fetch_request,
@@ -74,7 +73,6 @@ module evb_read_walk #(
     wire chain_pop;
 
     assign chain_ready = ~chain1_valid;
-    assign chain_pending = chain0_valid;
 
     // fetch side
     reg       fetch_active;

@@ -2,10 +2,10 @@
 // Beats from the FIFO are packed in place into a two-entry word queue, the
 // port number going into word 0. Once beat 1 is in, the event number is
 // offered to the arbiter, and the fragment's words wait in the queue until
-// the route comes back. A buffer word leaves the queue one cycle after its
-// grant, a straggler word in the cycle of its grant. A fragment that a link
-// reset cuts is finished with a cancel or a truncation word once its route is
-// known, so the lookup and the buffer always see the fragment end.
+// the route comes back. Buffer and straggler words both go to the buffer and
+// leave the queue one cycle after their grant. A fragment that a link reset
+// cuts is finished with a cancel word once its route is known, so the buffer
+// always sees the fragment end.
 module evb_src_packer #(
     parameter PORT = 0
 ) (
@@ -26,7 +26,6 @@ module evb_src_packer #(
     input  wire [2:0]  route_port,
     input  wire [1:0]  route_kind,
     input  wire [5:0]  route_desc,
-    input  wire        strag_cut,
 
     output wire        word_request,
     output wire        word_straggler,
@@ -36,7 +35,6 @@ module evb_src_packer #(
     output wire        word_last,
     output wire        word_cut,
     output wire [5:0]  word_desc,
-    input  wire        word_grant,
     input  wire        word_staged,
 
     output wire        count_error,
@@ -108,21 +106,19 @@ module evb_src_packer #(
     wire route_hit = route_valid && (route_port == PORT_NUMBER) && (route_state_q == ROUTE_WAIT);
     wire cutting = cut_q || cut_routed;
 
-    // A straggler word is taken in the cycle of its grant, a buffer word one
-    // cycle later (word_staged). If the fragment was cut in between, the cut
-    // has already emptied the queue and the taken word needs no pop.
+    // A word is taken one cycle after its grant (word_staged). If the fragment
+    // was cut in between, the cut has already emptied the queue and the taken
+    // word needs no pop.
     wire sending = (route_state_q == ROUTE_BUFFER) || (route_state_q == ROUTE_STRAGGLER);
-    wire taken = word_grant || word_staged;
-    wire taken_cut = cut_q && (word_grant || (word_staged && offer_cut_q));
-    wire pop_granted = sending && taken && !cut_q;
+    wire taken_cut = cut_q && word_staged && offer_cut_q;
+    wire pop_granted = sending && word_staged && !cut_q;
     wire pop_dropped = (route_state_q == ROUTE_DROP) && head_complete;
     wire pop = pop_granted || pop_dropped;
     wire pop_last = pop && entry_last_q[head];
     wire read_index_next = pop ? !read_index_q : read_index_q;
 
-    // The buffer route's last word leaves a cycle after its grant, so the next
-    // fragment's request skips the idle state. It then comes two cycles after
-    // the grant, as on the straggler route.
+    // The last word leaves a cycle after its grant, so the next fragment's
+    // request skips the idle state and comes two cycles after the grant.
     wire next_ready = word_staged && !cut && entry_evn_q[!head];
 
     // route state
@@ -175,12 +171,7 @@ module evb_src_packer #(
             end
             ROUTE_BUFFER, ROUTE_STRAGGLER: begin
                 cut_next = cutting;
-                if (strag_cut && (route_state_q == ROUTE_STRAGGLER)) begin
-                    // the stream has closed the packet with its own truncation word
-                    route_state_next = cutting ? ROUTE_NONE : ROUTE_DROP;
-                    cut_next = 1'b0;
-                    drop_routed = 1'b1;
-                end else if (taken_cut) begin
+                if (taken_cut) begin
                     route_state_next = ROUTE_NONE;
                     cut_next = 1'b0;
                     drop_routed = 1'b1;

@@ -28,7 +28,6 @@ module evb_src_port #(
     input  wire [2:0]  route_port,
     input  wire [1:0]  route_kind,
     input  wire [5:0]  route_desc,
-    input  wire        strag_cut,
 
     output wire        word_request,
     output wire        word_straggler,
@@ -38,7 +37,6 @@ module evb_src_port #(
     output wire        word_last,
     output wire        word_cut,
     output wire [5:0]  word_desc,
-    input  wire        word_grant,
     input  wire        word_staged,
 
     output wire        count_error,
@@ -169,7 +167,6 @@ module evb_src_port #(
         .route_port(route_port),
         .route_kind(route_kind),
         .route_desc(route_desc),
-        .strag_cut(strag_cut),
         .word_request(word_request),
         .word_straggler(word_straggler),
         .word_data(word_data),
@@ -178,7 +175,6 @@ module evb_src_port #(
         .word_last(word_last),
         .word_cut(word_cut),
         .word_desc(word_desc),
-        .word_grant(word_grant),
         .word_staged(word_staged),
         .count_error(count_error),
         .count_drop(count_drop)

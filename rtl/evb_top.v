@@ -122,7 +122,6 @@ module evb_top #(
     wire [7:0]   port_word_last;
     wire [7:0]   port_word_cut;
     wire [47:0]  port_word_desc;
-    wire [7:0]   port_word_grant;
     wire [7:0]   port_word_staged;
     wire [7:0]   port_error;
     wire [7:0]   port_drop;
@@ -131,7 +130,6 @@ module evb_top #(
     wire [2:0]   route_port;
     wire [1:0]   route_kind;
     wire [5:0]   route_desc;
-    wire         strag_cut;
 
     genvar port;
     generate
@@ -156,7 +154,6 @@ module evb_top #(
                 .route_port(route_port),
                 .route_kind(route_kind),
                 .route_desc(route_desc),
-                .strag_cut(strag_cut),
                 .word_request(port_word_request[port]),
                 .word_straggler(port_word_straggler[port]),
                 .word_data(port_word_data[64*port +: 64]),
@@ -165,7 +162,6 @@ module evb_top #(
                 .word_last(port_word_last[port]),
                 .word_cut(port_word_cut[port]),
                 .word_desc(port_word_desc[6*port +: 6]),
-                .word_grant(port_word_grant[port]),
                 .word_staged(port_word_staged[port]),
                 .count_error(port_error[port]),
                 .count_drop(port_drop[port])
@@ -186,15 +182,9 @@ module evb_top #(
     wire [1:0]   wr_beats;
     wire         wr_first;
     wire         wr_last;
+    wire         wr_straggler;
     wire         wr_cancel;
     wire [7:0]   wr_port_ready;
-
-    wire         sw_valid;
-    wire         sw_ready;
-    wire [63:0]  sw_data;
-    wire [1:0]   sw_beats;
-    wire         sw_last;
-    wire         sw_trunc;
 
     evb_ingress_arbiter u_ingress_arbiter (
         .clk(core_clk),
@@ -210,7 +200,6 @@ module evb_top #(
         .port_word_last(port_word_last),
         .port_word_cut(port_word_cut),
         .port_word_desc(port_word_desc),
-        .port_word_grant(port_word_grant),
         .port_word_staged(port_word_staged),
         .hdr_valid(hdr_valid),
         .hdr_ready(hdr_ready),
@@ -226,20 +215,12 @@ module evb_top #(
         .wr_beats(wr_beats),
         .wr_first(wr_first),
         .wr_last(wr_last),
+        .wr_straggler(wr_straggler),
         .wr_cancel(wr_cancel),
-        .wr_port_ready(wr_port_ready),
-        .sw_valid(sw_valid),
-        .sw_ready(sw_ready),
-        .sw_data(sw_data),
-        .sw_beats(sw_beats),
-        .sw_last(sw_last),
-        .sw_trunc(sw_trunc)
+        .wr_port_ready(wr_port_ready)
     );
 
     // lookup
-    wire         strag_claim;
-    wire         strag_busy;
-
     wire         ap_valid;
     wire [5:0]   ap_desc;
     wire [63:0]  ap_select;
@@ -299,8 +280,6 @@ module evb_top #(
         .route_port(route_port),
         .route_kind(route_kind),
         .route_desc(route_desc),
-        .strag_claim(strag_claim),
-        .strag_busy(strag_busy),
         .ap_valid(ap_valid),
         .ap_desc(ap_desc),
         .ap_select(ap_select),
@@ -361,17 +340,9 @@ module evb_top #(
         .wr_beats(wr_beats),
         .wr_first(wr_first),
         .wr_last(wr_last),
+        .wr_straggler(wr_straggler),
         .wr_cancel(wr_cancel),
         .wr_port_ready(wr_port_ready),
-        .sw_valid(sw_valid),
-        .sw_ready(sw_ready),
-        .sw_data(sw_data),
-        .sw_beats(sw_beats),
-        .sw_last(sw_last),
-        .sw_trunc(sw_trunc),
-        .strag_claim(strag_claim),
-        .strag_busy(strag_busy),
-        .strag_cut(strag_cut),
         .ap_valid(ap_valid),
         .ap_desc(ap_desc),
         .ap_select(ap_select),

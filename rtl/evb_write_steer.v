@@ -8,7 +8,9 @@
 // and the full page's link entry is queued, so that no word ever needs two
 // link writes. The last word sends the append one cycle later from
 // registers, and the lookup's answer decides the last page's link entry and
-// where the pages go (chain, orphan queue or free list).
+// where the pages go (chain, orphan queue or free list). A straggler's pages
+// go to the orphan queue, or to the free list if it was cancelled, and its
+// append never reaches the lookup.
 module evb_write_steer (
     input  wire        clk,
     input  wire        rst_n,
@@ -23,6 +25,7 @@ module evb_write_steer (
     input  wire        wr_first,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire        wr_last,
+    input  wire        wr_straggler,
     input  wire        wr_cancel,
     output wire [7:0]  wr_port_ready,
 
@@ -98,6 +101,7 @@ module evb_write_steer (
     // append stage
     reg        append_valid;
     reg        append_cancel;
+    reg        append_straggler;
     reg [5:0]  append_desc;
     reg [63:0] append_select;
     reg [2:0]  append_port;
@@ -241,6 +245,7 @@ module evb_write_steer (
         if (!rst_n) begin
             append_valid <= 1'b0;
             append_cancel <= 1'b0;
+            append_straggler <= 1'b0;
             append_desc <= 6'd0;
             append_select <= 64'd1;
             append_port <= 3'd0;
@@ -255,6 +260,9 @@ module evb_write_steer (
         end else begin
             append_valid <= wr_valid & (wr_cancel | wr_last);
             full_link_valid <= next_page;
+            if (wr_valid & (wr_cancel | wr_last)) begin
+                append_straggler <= wr_straggler;
+            end
             if (wr_valid & wr_cancel) begin
                 append_cancel <= 1'b1;
                 append_desc <= cur_desc;
@@ -281,7 +289,7 @@ module evb_write_steer (
         end
     end
 
-    assign ap_valid = append_valid;
+    assign ap_valid = append_valid & ~append_straggler;
     assign ap_desc = append_desc;
     assign ap_select = append_select;
     assign ap_port = append_port;
@@ -290,8 +298,10 @@ module evb_write_steer (
     assign ap_pages = {4'd0, append_pages};
     assign ap_cancel = append_cancel;
 
-    // the lookup's answer
+    // the lookup's answer, for every fragment but a straggler, whose last
+    // page gets an end entry with an unused next field
     wire       appended = append_valid & ~append_cancel;
+    wire       answered = appended & ~append_straggler;
     wire [8:0] chain_next = (ap_kind == KIND_CHAIN && ap_head_valid) ? ap_head : 9'd0;
 
     // at most one of the two link writes exists in a cycle
@@ -300,12 +310,12 @@ module evb_write_steer (
     assign link_data = full_link_valid ? {2'b00, 2'b11, 2'b11, 1'b0, full_link_next}
                                        : {2'b00, append_beats, append_words, 1'b1, chain_next};
 
-    assign orphan_push = appended & (ap_kind == KIND_ORPHAN);
+    assign orphan_push = appended & (append_straggler | (ap_kind == KIND_ORPHAN));
     assign orphan_first = append_first;
     assign orphan_last = append_last;
     assign orphan_pages = append_pages;
 
-    assign splice_push = append_cancel ? (append_valid & (append_pages != 6'd0)) : (appended & ap_kind[1]);
+    assign splice_push = append_cancel ? (append_valid & (append_pages != 6'd0)) : (answered & ap_kind[1]);
     assign splice_first = append_first;
     assign splice_last = append_last;
     assign splice_pages = {4'd0, append_pages};
