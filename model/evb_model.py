@@ -36,18 +36,18 @@ COUNTERS = ["EVENTS_SENT", "EVENTS_TIMEOUT", "FRAGMENTS_IN", "STRAGGLERS_SENT",
 RESET_VALUES = {"ID": 0x45564201, "SOURCE_ENABLE": 0xFF, "TIMEOUT": 0x40}
 WRITABLE = {"SOURCE_ENABLE": 0xFF, "TIMEOUT": 0x3FF}
 
-# Outcome bits of a fragment: in its event packet, on the straggler stream,
-# not seen at all, or as a straggler packet closed by a truncation word.
+# Outcome bits of a fragment: in its event packet, on the straggler stream, or not seen at all
 OUT_EVENT = 1
 OUT_STRAG = 2
 OUT_NONE = 4
-OUT_TRUNC = 8
 
 # Fragment flags for the bench
 FLAG_MALFORMED = 1
 FLAG_OVERSIZE = 2
 FLAG_CUT = 4
 FLAG_CORE_RESET = 8
+FLAG_STEADY = 16
+FLAG_AT = 32
 
 # Event fates
 FATE_MUST = 0
@@ -63,7 +63,7 @@ OP = {
     "reset": 0x1C, "reset_at": 0x1D, "resume": 0x1E, "check_idle": 0x1F,
     "check_counters": 0x20, "measure_start": 0x21, "measure_stop": 0x22,
     "check_latency": 0x23, "figures": 0x24, "abort_blocked": 0x25, "note": 0x26,
-    "abort_at": 0x27, "inputs_held": 0x28,
+    "abort_at": 0x27, "inputs_held": 0x28, "mark": 0x29,
 }
 RESET_KIND = {"core": 0, "link": 1, "axil": 2}
 READY_MODE = {"0": 0, "1": 1, "random": 2, "pattern": 3}
@@ -128,10 +128,11 @@ class StimError(Exception):
 
 
 class Fragment:
-    def __init__(self, fid, port, evn, length, seed, gap, idle, hold, cut, name, line, race=False, trunc=False):
+    def __init__(self, fid, port, evn, length, seed, gap, idle, hold, cut, name, line, race=False, steady=False,
+                 at=False, late=False):
         self.id = fid
         self.race = race
-        self.trunc = trunc
+        self.late = late
         self.port = port
         self.evn = evn & MASK24
         self.length = length
@@ -152,7 +153,9 @@ class Fragment:
         self.pages = math.ceil(min(length, MAX_BEATS) / 16)
         self.flags = ((FLAG_MALFORMED if self.malformed else 0)
                       | (FLAG_OVERSIZE if self.oversize else 0)
-                      | (FLAG_CUT if cut else 0))
+                      | (FLAG_CUT if cut else 0)
+                      | (FLAG_STEADY if steady else 0)
+                      | (FLAG_AT if at else 0))
 
 
 # Stimulus parsing
@@ -189,9 +192,11 @@ class Stimulus:
     One directive a line, '#' starts a comment, numbers may be hexadecimal and registers go by name.
 
         link_period NS | watchdog_us N | seed N
-        frag PORT EVN BEATS [gap=N] [idle=PCT] [hold=K] [name=X] [cut] [race] [trunc]
+        frag PORT EVN BEATS [gap=N] [idle=PCT] [hold=K] [name=X] [cut] [race] [steady]
         events first=EVN [count=N] [step=N] [ports=LIST] [len=A[:B]] [gap=A[:B]] [idle=PCT]
                [short=FRACTION] [same=1] [stagger=N] [order=shuffle]
+        trigger first=EVN count=N period=P [ports=LIST] [len=A[:B]] [delay=A[:B]]
+                [late=LIST from=I pause=C whole=I]
         spacing FIRST D
         sync [quiet=N] | settle [quiet=N] | wait_sent | wait N | inputs_held LINK_CYCLES
         write REG VALUE [strb=M] [resp=slverr] [order=address|data]
@@ -199,9 +204,10 @@ class Stimulus:
         evt_ready|strag_ready 0 | 1 | random PCT | pattern ON OFF
         abort EVN [nb] [race] [at=NAME:BEAT [delay=N] [ahead]] | abort_blocked EVN [cycles=N]
         wait_evt_header EVN | wait_event EVN | wait_frag NAME      [max=CYCLES]
-        core_reset|link_reset|axil_reset [cycles=N] [at=NAME:BEAT] [read=REG:VALUE]
+        core_reset|link_reset|axil_reset [cycles=N] [at=NAME:BEAT] [read=REG:VALUE] [skew=PS]
         resume PORT | region cfgx begin|end | note N
-        check_counters | check_idle | check_latency [print] | measure_start N | measure_stop N | figures
+        check_counters | check_idle | check_latency [print] [decision=LO:HI] | figures
+        measure_start N | measure_stop N
 
     Fragments queue on their port and are sent in the background. A sync waits until every source has
     sent and both streams have been quiet for a while, so complete events are out and no timeout is
@@ -212,10 +218,17 @@ class Stimulus:
     beat 0 or 1. The testbench cannot see that order, so such a case is built for outcomes that the
     other order would change. A cut fragment must be in progress at the next link reset, and a race
     fragment (or abort) may land on either side of the timeout (or release) it meets, so the model
-    accepts every outcome for it and the testbench checks the rules. A trunc fragment that goes to the
-    straggler stream directly may be closed there by a truncation word, which happens when it holds
-    the stream while orphans fill their queue. An inputs_held window checks that in every one of its
-    link cycles some source offers a beat and none is taken.
+    accepts every outcome for it and the testbench checks the rules. A steady fragment must find
+    src_tready high on every beat that its source offers. An inputs_held window checks that in every one
+    of its link cycles some source offers a beat and none is taken.
+
+    A trigger sends one fragment from each port for each of COUNT events, event i starting no earlier
+    than i*PERIOD+DELAY link cycles after the trigger began, or after the end of the port's previous
+    fragment. The late ports stop at event FROM for PAUSE link cycles and then send what waits at full
+    rate. Their fragments of the events from FROM up to WHOLE may leave in their events or as
+    stragglers, and those events may time out without them; from event WHOLE on they must have caught up,
+    so every event is whole again. A core reset with skew= falls that many picoseconds after a rising
+    edge of axil_clk. DECISION_MAX must lie in LO..HI (1..5 unless given).
     """
 
     def __init__(self, path):
@@ -232,7 +245,7 @@ class Stimulus:
         self.parse()
 
     def add_fragment(self, port, evn, length, gap=0, idle=0, hold=0, cut=False, name=None, line=0, race=False,
-                     trunc=False):
+                     steady=False, at=False, late=False):
         fid = len(self.fragments)
         seed = (fid * 0x9E3779B1 + self.seed * 0x7F4A7C15 + 1) & MASK32
         if name is None:
@@ -246,7 +259,7 @@ class Stimulus:
             raise StimError("line %d: fragment name %s used twice" % (line, name))
         if not 0 <= port <= 7:
             raise StimError("line %d: port %d" % (line, port))
-        frag = Fragment(fid, port, evn, length, seed, gap, idle, hold, cut, name, line, race, trunc)
+        frag = Fragment(fid, port, evn, length, seed, gap, idle, hold, cut, name, line, race, steady, at, late)
         self.fragments.append(frag)
         self.names[name] = frag
         self.items.append(("send", frag))
@@ -290,7 +303,7 @@ class Stimulus:
                               hold=int(opts.get("hold", "0")),
                               cut="cut" in args[3:],
                               race="race" in args[3:],
-                              trunc="trunc" in args[3:],
+                              steady="steady" in args[3:],
                               name=opts.get("name"), line=line)
         elif cmd == "events":
             first = parse_int(opts["first"])
@@ -318,6 +331,27 @@ class Stimulus:
                         length = rng.randint(2, 5)
                     gap = rng.randint(gap_lo, gap_hi) + (stagger * n if i == 0 else 0)
                     self.add_fragment(port, evn, length, gap=gap, idle=idle, line=line)
+        elif cmd == "trigger":
+            first = parse_int(opts["first"])
+            count = int(opts["count"])
+            period = int(opts["period"])
+            ports = parse_ports(opts.get("ports", "0-7"))
+            len_lo, len_hi = parse_range(opts.get("len", "6"))
+            delay_lo, delay_hi = parse_range(opts.get("delay", "0"))
+            late = set(parse_ports(opts["late"])) if "late" in opts else set()
+            start = int(opts.get("from", str(count)))
+            resume = start * period + int(opts.get("pause", "0"))
+            whole = int(opts.get("whole", str(start)))
+            self.items.append(("mark",))
+            for i in range(count):
+                evn = (first + i) & MASK24
+                for port in ports:
+                    length = rng.randint(len_lo, len_hi)
+                    at = i * period + rng.randint(delay_lo, delay_hi)
+                    if port in late and i >= start:
+                        at = max(at, resume)
+                    self.add_fragment(port, evn, length, gap=at, line=line, at=True,
+                                      late=port in late and start <= i < whole)
         elif cmd == "spacing":
             # Two and eight sources sending one event at a header spacing, new and existing
             base = parse_int(args[0])
@@ -406,13 +440,17 @@ class Stimulus:
             if "read" in opts:
                 reg, value = opts["read"].split(":")
                 read = (parse_int(reg), parse_int(value))
-            self.items.append(("reset", kind, cycles, at, read))
+            skew = int(opts["skew"]) if "skew" in opts else None
+            if skew is not None and (kind != "core" or at is not None):
+                raise StimError("line %d: skew= is for a core reset without at=" % line)
+            self.items.append(("reset", kind, cycles, at, read, skew))
         elif cmd == "resume":
             self.items.append(("resume", int(args[0])))
         elif cmd == "check_counters":
             self.items.append(("check_counters",))
         elif cmd == "check_latency":
-            self.items.append(("check_latency", 1 if "print" in args else 0))
+            low, high = parse_range(opts.get("decision", "1:5"))
+            self.items.append(("check_latency", 1 if "print" in args else 0, low, high))
         elif cmd in ("measure_start", "measure_stop"):
             self.items.append((cmd, int(args[0])))
         elif cmd == "region":
@@ -432,6 +470,7 @@ class Event:
         self.state = state          # open, aborted, marker, retired, releasing, released
         self.frags = []
         self.mask = 0
+        self.late_mask = 0
         self.inflight = set()
         self.packet = None
 
@@ -469,6 +508,7 @@ class Variant:
         self.maybe_events = set()
         self.never_events = set()
         self.route = {}
+        self.strag_inflight = set()
         self.region_x = False
         self.timeout_in_settle = False
         self.checks = []             # per check item: values computed here
@@ -511,6 +551,10 @@ class Variant:
                      "timeout": timeout, "frags": list(ev.frags)}
         self.packets[ev.key] = ev.packet
         self.counters["EVENTS_SENT"].add(1)
+        if ev.late_mask:
+            ev.packet["timeout"] = 2
+            ev.packet["mask_dc"] = ev.late_mask
+            timeout = 2
         if timeout == 2:
             self.counters["EVENTS_TIMEOUT"].add(0, 1)
         else:
@@ -532,14 +576,10 @@ class Variant:
             return
         if not force and self.policy == "random" and self.rng.random() < 0.5:
             return
+        # An aborted event or a marker at the head waits for its timeout, which only a settle gives.
         while True:
             ev = self.head()
-            if ev is None:
-                return
-            if ev.state in ("aborted", "marker"):
-                self.retire(ev)
-                continue
-            if not self.complete(ev):
+            if ev is None or ev.state in ("aborted", "marker") or not self.complete(ev):
                 return
             self.release(ev, False)
 
@@ -553,7 +593,9 @@ class Variant:
             if ev is None:
                 return
             if ev.state in ("aborted", "marker"):
+                # What waited behind it may have expired too by then
                 self.retire(ev)
+                self.timeout_in_settle = True
             elif self.complete(ev):
                 self.release(ev, False)
             else:
@@ -580,6 +622,7 @@ class Variant:
         if ev is None:
             if self.frontier is not None and not after(frag.evn, self.frontier):
                 self.route[frag.id] = ("strag", None)
+                self.strag_inflight.add(frag.id)
                 return
             ev = Event(frag.evn, self.epoch)
             self.events[frag.evn] = ev
@@ -594,6 +637,7 @@ class Variant:
             c["FRAGMENTS_DROPPED"].add(1)
         else:
             self.route[frag.id] = ("strag", None)
+            self.strag_inflight.add(frag.id)
 
     def completion(self, frag, cut=False):
         c = self.counters
@@ -604,15 +648,17 @@ class Variant:
             self.frag_out[frag.id] = (OUT_NONE, None)
             return
         if kind == "strag":
-            c["STRAGGLERS_SENT"].add(1)
+            # A straggler goes through the buffer as a whole fragment, or is dropped whole when cut.
+            self.strag_inflight.discard(frag.id)
             if cut:
-                self.frag_out[frag.id] = (OUT_TRUNC, None)
+                self.frag_out[frag.id] = (OUT_NONE, None)
+                c["WORDS_WRITTEN"].add(0, frag.nwords)
                 c["FRAGMENTS_DROPPED"].add(1)
-            elif frag.trunc:
-                self.frag_out[frag.id] = (OUT_STRAG | OUT_TRUNC, None)
-                c["FRAGMENTS_DROPPED"].add(0, 1)
             else:
                 self.frag_out[frag.id] = (OUT_STRAG, None)
+                c["STRAGGLERS_SENT"].add(1)
+                c["WORDS_WRITTEN"].add(frag.nwords)
+                c["WORDS_READ"].add(frag.nwords)
             return
         ev.inflight.discard(frag.id)
         if cut:
@@ -625,6 +671,10 @@ class Variant:
                 ev.frags.append(frag.id)
                 ev.mask |= 1 << frag.port
                 self.frag_out[frag.id] = (OUT_EVENT, ev.key)
+                if frag.late:
+                    # either way round of its event's timeout
+                    ev.late_mask |= 1 << frag.port
+                    c["STRAGGLERS_SENT"].add(0, 1)
             elif ev.state == "releasing":
                 self.frag_out[frag.id] = (OUT_STRAG, None)
                 c["STRAGGLERS_SENT"].add(1)
@@ -679,6 +729,7 @@ class Variant:
         self.epoch += 1
         self.frontier = None
         self.events = {}
+        self.strag_inflight = set()
         self.counters = {name: Range() for name in COUNTERS}
 
     # the run
@@ -700,6 +751,9 @@ class Variant:
                     unsure_pages = True
             elif ev.state in ("releasing", "retired_gone"):
                 unsure_pages = unsure_descs = True
+        # A straggler in progress holds its own pages.
+        if self.strag_inflight:
+            unsure_pages = True
         value = (1 << 31) | ((64 - descs) << 16) | (512 - pages_used)
         mask = 1 << 31
         if not unsure_descs:
@@ -779,7 +833,7 @@ class Variant:
                 segment = []
             elif kind in ("abort", "abort_blocked", "resume", "write", "read", "region", "reset",
                           "evt_ready", "strag_ready", "note", "measure_start", "measure_stop", "wait",
-                          "inputs_held"):
+                          "inputs_held", "mark"):
                 others.append((index, item))
                 if kind == "abort" and item[3] is not None and item[4]:
                     for entry in pending[item[3][0].port]:
@@ -939,6 +993,8 @@ def build_expectations(stim, variants_count=24):
         bits = 0
         for o in outs:
             bits |= o
+        if frag.late:
+            bits |= OUT_STRAG
         if len(outs) > 1 and frag.evn not in race_events:
             races.append("fragment %s (line %d): outcomes %s" % (frag.name, frag.line, sorted(outs)))
         if len(keys) > 1:
@@ -973,6 +1029,8 @@ def build_expectations(stim, variants_count=24):
             races.append("event %06x: contents differ between interleavings" % key[1])
         enable_x = any(p["enable_x"] for p in released)
         mask_dc = 0
+        for p in released:
+            mask_dc |= p.get("mask_dc", 0)
         for m in masks:
             mask_dc |= m ^ next(iter(masks))
         enable_dc = 0xFF if enable_x else 0
@@ -1081,12 +1139,16 @@ def write_expected(stim, frag_out, events, step_values, races, out_path, rel_sti
         elif kind == "wait_event":
             rec("wait_event", [item[1], item[2]])
         elif kind == "reset":
-            _, rkind, cycles, at, read = item
+            _, rkind, cycles, at, read, skew = item
             if rkind == "axil":
                 timeout = RESET_VALUES["TIMEOUT"]
             read_addr, read_value = read if read else (0xFFF, 0)
             if at is None:
-                rec("reset", [RESET_KIND[rkind], cycles, read_addr, read_value], "%s reset" % rkind)
+                comment = "%s reset" % rkind
+                if skew is not None:
+                    comment += " %d ps after a rising edge of axil_clk" % skew
+                rec("reset", [RESET_KIND[rkind], cycles, read_addr, read_value, MASK32 if skew is None else skew],
+                    comment)
             else:
                 frag, beat = at
                 rec("reset_at", [RESET_KIND[rkind], frag.id, beat, cycles, read_addr, read_value],
@@ -1104,7 +1166,9 @@ def write_expected(stim, frag_out, events, step_values, races, out_path, rel_sti
         elif kind in ("measure_start", "measure_stop"):
             rec(kind, [item[1]])
         elif kind == "check_latency":
-            rec("check_latency", [item[1]])
+            rec("check_latency", [item[1], item[2], item[3]], "DECISION_MAX %d..%d" % (item[2], item[3]))
+        elif kind == "mark":
+            rec("mark", [], "trigger start")
         elif kind == "figures":
             rec("figures", [])
         elif kind == "region":
@@ -1121,8 +1185,6 @@ def outcome_text(bits, key):
         parts.append("event %06x" % key[1])
     if bits & OUT_STRAG:
         parts.append("straggler")
-    if bits & OUT_TRUNC:
-        parts.append("truncated")
     if bits & OUT_NONE:
         parts.append("none")
     return " or ".join(parts)

@@ -33,16 +33,18 @@ module evb_tb;
   localparam logic [7:0] OP_NOTE = 8'h26;
   localparam logic [7:0] OP_ABORT_AT = 8'h27;
   localparam logic [7:0] OP_INPUTS_HELD = 8'h28;
+  localparam logic [7:0] OP_MARK = 8'h29;
 
   // Fragment outcomes and flags, as the model writes them
   localparam int OUT_EVENT = 1;
   localparam int OUT_STRAG = 2;
   localparam int OUT_NONE = 4;
-  localparam int OUT_TRUNC = 8;
   localparam int FLAG_MALFORMED = 1;
   localparam int FLAG_OVERSIZE = 2;
   localparam int FLAG_CUT = 4;
   localparam int FLAG_CORE_RESET = 8;
+  localparam int FLAG_STEADY = 16;
+  localparam int FLAG_AT = 32;
   localparam int FATE_MUST = 0;
   localparam int FATE_MAYBE = 1;
   localparam int FATE_NEVER = 2;
@@ -448,6 +450,28 @@ module evb_tb;
     axil_clk_last <= axil_clk;
   end
 
+  // No axil_clk phase is shorter than a core_clk period, through core resets too. A phase that began
+  // before the last change of scan_mode is not judged, since axil_clk is core_clk itself in test mode.
+  realtime axil_edge_time = -1.0;
+  realtime scan_change_time = 0.0;
+
+  always @(scan_mode) begin
+    scan_change_time = $realtime;
+  end
+
+  always @(axil_clk) begin
+    if (axil_clk !== 1'b0 && axil_clk !== 1'b1) begin
+      axil_edge_time = -1.0;
+    end else begin
+      if (axil_edge_time >= 0.0 && !scan_mode && axil_edge_time > scan_change_time
+          && $realtime - axil_edge_time < core_period - 0.001) begin
+        fail($sformatf("axil_clk %s phase of %0.3f ns, shorter than the %0.3f ns of core_clk (core_rst_n %0d)",
+                       axil_clk ? "low" : "high", $realtime - axil_edge_time, core_period, core_rst_n));
+      end
+      axil_edge_time = $realtime;
+    end
+  end
+
   // Timeout settings and the earliest release they allow
 
   longint timeout_change_cycle [$];
@@ -527,6 +551,9 @@ module evb_tb;
   bit s_link_reset_seen = 0;
   int s_core_reset_edges = 0;
   int s_core_inprogress [8];
+  logic [7:0] s_steady_failed = '0;
+  longint link_cycles = 0;
+  longint mark_link = 0;
   logic [7:0] drv_valid = '0;
   logic [7:0] drv_last = '0;
   logic [127:0] drv_data = '0;
@@ -688,11 +715,18 @@ module evb_tb;
     if (s_core_reset_seen) begin
       s_core_reset_edges++;
     end
+    link_cycles++;
     if (accept_watch) begin
       accept_link_edges++;
     end
     for (int p = 0; p < 8; p++) begin
       handshake = src_tvalid[p] && src_tready[p];
+      if (src_tvalid[p] && !src_tready[p] && s_cur[p] >= 0 && (f_flags[s_cur[p]] & FLAG_STEADY) != 0
+          && link_rst_n && core_rst_n && !s_steady_failed[p]) begin
+        s_steady_failed[p] = 1'b1;
+        fail($sformatf("port %0d held src_tready low on beat %0d of fragment %0d (event %06x)", p, s_beat[p],
+                       s_cur[p], f_evn[s_cur[p]]));
+      end
       if (!link_rst_n && src_tready[p]) begin
         fail($sformatf("src_tready[%0d] high during the link reset", p));
       end
@@ -772,7 +806,12 @@ module evb_tb;
         s_cur[p] = src_queue[p].pop_front();
         s_beat[p] = 0;
         s_accepted[p] = 0;
+        s_steady_failed[p] = 1'b0;
         s_gap[p] = f_gap[s_cur[p]];
+        // a triggered fragment starts no earlier than its time after the mark
+        if ((f_flags[s_cur[p]] & FLAG_AT) != 0) begin
+          s_gap[p] = (mark_link + f_gap[s_cur[p]] > link_cycles) ? int'(mark_link + f_gap[s_cur[p]] - link_cycles) : 0;
+        end
       end
       id = s_cur[p];
       if (id < 0) begin
@@ -825,7 +864,6 @@ module evb_tb;
   int strag_nwords = 0;
   bit strag_prev_stall = 0;
   logic [73:0] strag_prev_beat;
-  int lone_truncations = 0;
 
   logic [23:0] header_presented_evn;
   bit header_presented = 0;
@@ -1087,21 +1125,21 @@ module evb_tb;
           measure_words_out++;
         end
         if (strag_tuser) begin
-          straggler_truncated();
-        end else begin
-          if (strag_nwords < MAX_WORDS) begin
-            strag_words[strag_nwords] = strag_tdata;
-          end
-          strag_nwords++;
-          if (strag_tlast) begin
-            straggler_done(strag_tkeep);
-          end else if (strag_tkeep != 8'hFF) begin
-            fail($sformatf("straggler: keep %02x inside a fragment", strag_tkeep));
-          end
-          if (strag_nwords > MAX_BEATS / 4) begin
-            fail("straggler longer than 240 words");
-            strag_nwords = 0;
-          end
+          fail($sformatf("strag_tuser high on a straggler word (%016x keep %02x last %0d)", strag_tdata, strag_tkeep,
+                         strag_tlast));
+        end
+        if (strag_nwords < MAX_WORDS) begin
+          strag_words[strag_nwords] = strag_tdata;
+        end
+        strag_nwords++;
+        if (strag_tlast) begin
+          straggler_done(strag_tkeep);
+        end else if (strag_tkeep != 8'hFF) begin
+          fail($sformatf("straggler: keep %02x inside a fragment", strag_tkeep));
+        end
+        if (strag_nwords > MAX_BEATS / 4) begin
+          fail("straggler longer than 240 words");
+          strag_nwords = 0;
         end
       end
       if (!evt_tvalid || !evt_tready) begin
@@ -1138,33 +1176,6 @@ module evb_tb;
                        id, f_port[id], f_evn[id], f_out[id]));
       end
       f_seen[id] = 2;
-    end
-    strag_nwords = 0;
-  endtask
-
-  task automatic straggler_truncated();
-    int id;
-    if (verbose) begin
-      $display("%0.1f ns: truncated straggler after %0d words", $realtime, strag_nwords);
-    end
-    obs_stragglers++;
-    if (strag_tdata != 0 || strag_tkeep != 8'h00 || !strag_tlast) begin
-      fail($sformatf("bad truncation word %016x keep %02x last %0d", strag_tdata, strag_tkeep, strag_tlast));
-    end
-    if (strag_nwords == 0) begin
-      lone_truncations++;
-    end else begin
-      id = match_fragment(1, strag_nwords, 8'hFF, 1);
-      if (id < 0) begin
-        fail($sformatf("truncated straggler of no known fragment (%s)", describe_words(1, strag_nwords)));
-      end else begin
-        // A straggler that may also come whole can be closed by the stream itself
-        if ((f_out[id] & OUT_TRUNC) == 0 || (f_state[id] != ST_CUT && (f_out[id] & OUT_STRAG) == 0)) begin
-          fail($sformatf("fragment %0d (port %0d event %06x) was truncated, expected outcome %0d",
-                         id, f_port[id], f_evn[id], f_out[id]));
-        end
-        f_seen[id] = 3;
-      end
     end
     strag_nwords = 0;
   endtask
@@ -1354,10 +1365,6 @@ module evb_tb;
   // Checks at the end of the run
 
   task automatic final_checks();
-    int lone_needed;
-    int lone_allowed;
-    lone_needed = 0;
-    lone_allowed = 0;
     for (int i = 0; i < frag_count; i++) begin
       if (f_state[i] == ST_IDLE) begin
         continue;
@@ -1368,18 +1375,11 @@ module evb_tb;
       if (f_state[i] == ST_QUEUED || f_state[i] == ST_SENDING) begin
         fail($sformatf("fragment %0d (port %0d) was never sent completely", i, f_port[i]));
       end
-      if (f_out[i] == OUT_TRUNC && f_seen[i] == 0) begin
-        lone_needed++;
-      end else if (f_out[i] == (OUT_STRAG | OUT_TRUNC) && f_seen[i] == 0) begin
-        lone_allowed++;
-      end else if ((f_out[i] & OUT_NONE) == 0 && (f_out[i] & OUT_TRUNC) == 0 && f_seen[i] == 0) begin
+      if ((f_out[i] & OUT_NONE) == 0 && f_seen[i] == 0) begin
         fail($sformatf("fragment %0d (port %0d event %06x, %0d beats) never came out (expected %s)", i, f_port[i],
                        f_evn[i], f_len[i], (f_out[i] == OUT_EVENT) ? "in its event" :
                        (f_out[i] == OUT_STRAG) ? "as a straggler" : "in its event or as a straggler"));
       end
-    end
-    if (lone_truncations < lone_needed || lone_truncations > lone_needed + lone_allowed) begin
-      fail($sformatf("%0d truncation words alone, %0d cut stragglers without one", lone_truncations, lone_needed));
     end
     for (int ev = 0; ev < event_count; ev++) begin
       if (e_fate[ev] == FATE_MUST && e_seen[ev] == 0) begin
@@ -1745,8 +1745,12 @@ module evb_tb;
           r += 3;
         end
         OP_RESET: begin
+          if (records[r+5][31:0] != 32'hFFFF_FFFF) begin
+            @(posedge axil_clk);
+            #(real'(records[r+5][31:0]) / 1000.0);
+          end
           run_reset(int'(records[r+1]), int'(records[r+2]), records[r+3][11:0], records[r+4][31:0]);
-          r += 5;
+          r += 6;
         end
         OP_RESET_AT: begin
           trigger_frag = int'(records[r+2]);
@@ -1827,8 +1831,9 @@ module evb_tb;
           if (records[r+1] != 0) begin
             $display("FIGURE bucket_decision_cycles %0d", value);
           end
-          if (value > 5 || value == 0 || resp != 2'b00) begin
-            fail($sformatf("DECISION_MAX is %0d (response %0d), the limit is 5", value, resp));
+          if (value < records[r+2][31:0] || value > records[r+3][31:0] || resp != 2'b00) begin
+            fail($sformatf("DECISION_MAX is %0d (response %0d), expected %0d..%0d", value, resp, records[r+2][31:0],
+                           records[r+3][31:0]));
           end
           axil_read(A_READ_LATENCY_MAX, value, resp);
           if (records[r+1] != 0) begin
@@ -1837,7 +1842,11 @@ module evb_tb;
           if (value > 4 || value == 0 || resp != 2'b00) begin
             fail($sformatf("READ_LATENCY_MAX is %0d (response %0d), the limit is 4", value, resp));
           end
-          r += 2;
+          r += 4;
+        end
+        OP_MARK: begin
+          mark_link = link_cycles;
+          r += 1;
         end
         OP_NOTE: begin
           $display("at %0.1f ns: step %0d", $realtime, records[r+1]);
@@ -2055,9 +2064,10 @@ module evb_tb;
   endfunction
 
   // Each aborted event shares its bucket with the open event just before it and is inserted after it.
-  // The open event's release retires the aborted one, and its free then relinks the aborted one while
-  // it waits for the next release, which must still free it. 32 pairs fill the descriptors, and the
-  // lead event of the second pass moves every pair along by one.
+  // Only port 0 sends, so every open event leaves on its timeout, and its aborted neighbour retires on
+  // its own timeout a few cycles later. The pairs are spaced by about a hundred cycles, so each open
+  // event is freed, which relinks the retired neighbour, before the next release must free that one.
+  // 32 pairs fill the descriptors, and the lead event of the second pass moves every pair along by one.
   task automatic neighbour_pass(input logic [7:0] block, input bit lead);
     logic [23:0] opened [$];
     logic [23:0] aborted [$];
@@ -2065,6 +2075,8 @@ module evb_tb;
     int pairs;
     int shift;
     int first;
+    int id;
+    int ev;
     pairs = lead ? 31 : 32;
     shift = lead ? 1 : 0;
     if (lead) begin
@@ -2077,26 +2089,24 @@ module evb_tb;
     last = {block, 8'h80, 8'h00};
 
     // all headers on one port, so the events are inserted in this order
-    if (lead) begin
-      new_event(opened[0]);
-      send_fragment(new_fragment(0, opened[0], 6, OUT_EVENT));
+    foreach (opened[i]) begin
+      ev = add_event({8'(epoch), opened[i]}, FATE_MUST, 8'h00, 1, 1);
+      e_mask[ev] = 8'h01;
+      e_enable[ev] = 8'hFF;
+      id = new_fragment(0, opened[i], 6, OUT_EVENT);
+      f_gap[id] = 24;
+      send_fragment(id);
+      if (i >= shift) begin
+        send_fragment(new_fragment(0, aborted[i - shift], 6, OUT_NONE));
+      end
     end
-    for (int i = 0; i < pairs; i++) begin
-      new_event(opened[i + shift]);
-      send_fragment(new_fragment(0, opened[i + shift], 6, OUT_EVENT));
-      send_fragment(new_fragment(0, aborted[i], 6, OUT_NONE));
-    end
-    wait_status(64 - 2 * pairs - shift, 4000, "events of the neighbour pairs");
+    wait_status(64 - 2 * pairs - shift, 5000, "events of the neighbour pairs");
     foreach (aborted[i]) begin
       abort_busy = 1;
       abort_transfer(aborted[i]);
     end
-
-    // one release at a time, each freed before the next
     foreach (opened[i]) begin
-      complete_event(opened[i], 1);
-      wait_event_out(opened[i], 1000);
-      repeat (20) @(posedge core_clk);
+      wait_event_out(opened[i], 8000);
     end
     new_event(last);
     complete_event(last, 0);
@@ -2128,7 +2138,7 @@ module evb_tb;
     run_reset(0, 10, 12'hFFF, 32'd0);
     repeat (30) @(posedge core_clk);
     write_register(A_SOURCE_ENABLE, 32'h0000_00FF);
-    write_register(A_TIMEOUT, 32'd1000);
+    write_register(A_TIMEOUT, 32'd300);
     neighbour_pass(8'h70, 0);
     neighbour_pass(8'h71, 1);
   endtask
