@@ -55,7 +55,12 @@
       "+test=backpressure",
       "+test=capacity",
       "+test=registers",
-      "+test=races"
+      "+test=races",
+      "+test=straggler_stop",
+      "+test=abort_wait",
+      "+test=catch_up",
+      "+test=register_clock",
+      "+test=decision"
     ]
   },
   "spec": "doc/spec.rst",
