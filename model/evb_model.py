@@ -947,7 +947,14 @@ class Variant:
     def do_barrier(self, index, item, results):
         kind = item[0]
         if kind == "check_counters":
-            results.append(("counters", index, {n: (r.lo, r.hi) for n, r in self.counters.items()}))
+            ranges = {n: (r.lo, r.hi) for n, r in self.counters.items()}
+            # A fragment held by its source has written some of its words already
+            held = set(self.strag_inflight)
+            for ev in self.events.values():
+                held |= ev.inflight
+            lo, hi = ranges["WORDS_WRITTEN"]
+            ranges["WORDS_WRITTEN"] = (lo, hi + sum(self.stim.fragments[f].nwords for f in held))
+            results.append(("counters", index, ranges))
         elif kind == "check_idle":
             busy = [e for e in self.events.values() if e.state != "released"]
             if busy:
