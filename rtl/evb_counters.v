@@ -12,7 +12,7 @@ module evb_counters (
     input  wire        cnt_abort_late,
     input  wire        cnt_drop,
     input  wire        decision_valid,
-    input  wire [3:0]  decision_cycles,
+    input  wire [15:0] decision_cycles,
     input  wire [6:0]  free_descriptors,
 
     input  wire        cnt_straggler_sent,
@@ -158,12 +158,12 @@ module evb_counters (
     );
 
     // latency monitors
-    reg [3:0] decision_max_q;
+    reg [15:0] decision_max_q;
     reg [3:0] read_latency_max_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            decision_max_q <= 4'd0;
+            decision_max_q <= 16'd0;
         end else if (decision_valid && (decision_cycles > decision_max_q)) begin
             decision_max_q <= decision_cycles;
         end
@@ -208,7 +208,7 @@ module evb_counters (
             4'd11: read_data = errors_q;
             4'd12: read_data = words_written_q;
             4'd13: read_data = words_read_q;
-            4'd14: read_data = {28'd0, decision_max_q};
+            4'd14: read_data = {16'd0, decision_max_q};
             4'd15: read_data = {28'd0, read_latency_max_q};
             default: read_data = 32'd0;
         endcase

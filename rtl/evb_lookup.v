@@ -61,6 +61,7 @@ module evb_lookup (
 
     input  wire [7:0]  cfg_source_enable,
     input  wire [9:0]  cfg_timeout,
+    input  wire [7:0]  port_drop,
 
     output reg         cnt_fragment_in,
     output wire        cnt_event_sent,
@@ -69,7 +70,7 @@ module evb_lookup (
     output reg         cnt_abort_late,
     output reg         cnt_drop,
     output reg         decision_valid,
-    output wire [3:0]  decision_cycles,
+    output reg  [15:0] decision_cycles,
     output reg  [6:0]  free_descriptors
 );
     localparam [1:0] STATE_OPEN      = 2'd0;
@@ -254,6 +255,7 @@ module evb_lookup (
     wire         order_head_valid;
     wire [5:0]   order_head;
     wire         order_walk_busy;
+    wire         order_hold;
     wire [23:0]  tail_evn;
     wire         order_read_request;
     wire [5:0]   order_read_addr;
@@ -342,7 +344,7 @@ module evb_lookup (
     wire         writeback_go;
     wire         writeback_full    = writeback_valid && !writeback_go;
     // One write-back entry, so a second insert while it waits is turned away
-    wire         insert_ok         = alloc_valid && !order_walk_busy && !writeback_full;
+    wire         insert_ok         = alloc_valid && !writeback_full;
 
     wire         absent            = !hit;
     wire         new_event         = absent && after_frontier;
@@ -400,7 +402,7 @@ module evb_lookup (
 
     // L0 grant, alternating between headers and aborts. Nothing is granted
     // while an order walk is open, so that the walk gets the table port at
-    // two cycles a step, and inserts would be turned away meanwhile anyway.
+    // two cycles a step.
     // Nothing is granted either while the walk register waits for a gap in L4.
     wire         walk_waiting   = walk_done && l4_valid;
     wire         starve_guard   = (starve_count == 3'd7);
@@ -996,13 +998,69 @@ module evb_lookup (
     assign ap_head       = append_head;
     assign ap_head_valid = append_chain_valid;
 
-    // Decision monitor: headers decided in L4 whose bucket chain holds no
-    // descriptor but the one hit. L4 never holds, so each takes five cycles.
+    // Decision monitor. Each port's header is timed from its first grant up to
+    // the route that ends its lookup, and a retry keeps its count running. It
+    // counts only if its bucket held no other event at each of its decisions.
+    // We work from the registered route, so the count starts at 1 and a
+    // header decided in L4 reads 5 when its route is out.
     wire       alone_forced = (l4_forced_desc == l4_head) && !l4_forced_link_valid;
     wire       alone_row    = l4_row_hit && (l4_addr == l4_head) && !l4_link_valid;
     wire       l4_alone     = !l4_bucket_valid || (l4_forced ? alone_forced : alone_row);
+    wire       route_end    = route_valid && (route_kind != ROUTE_RETRY);
+    wire       route_retry  = route_valid && (route_kind == ROUTE_RETRY);
 
-    assign decision_cycles = 4'd5;
+    reg         route_alone;
+    reg  [7:0]  timing_started;
+    reg  [7:0]  timing_alone;
+    reg  [7:0]  timing_retried;
+    reg  [15:0] timing_count [0:7];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            route_alone <= 1'b0;
+        else
+            route_alone <= l4_valid && l4_alone && !l4_blocked;
+    end
+
+    // A port cut by a link reset drops a header that was told to retry, so
+    // its drop strobe in that state ends the count too. A malformed fragment
+    // counted by the same strobe then restarts it, which can only read low.
+    genvar t;
+    generate
+        for (t = 0; t < 8; t = t + 1) begin : g_timing
+            wire granted = grant_header && (hdr_port == t);
+            wire routed  = route_valid && (route_port == t);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    timing_started[t] <= 1'b0;
+                    timing_alone[t]   <= 1'b0;
+                    timing_retried[t] <= 1'b0;
+                    timing_count[t]   <= 16'd0;
+                end else begin
+                    if (granted && !timing_started[t]) begin
+                        timing_started[t] <= 1'b1;
+                        timing_alone[t]   <= 1'b1;
+                        timing_count[t]   <= 16'd1;
+                    end else begin
+                        if (routed && route_end)
+                            timing_started[t] <= 1'b0;
+                        if (timing_retried[t] && port_drop[t])
+                            timing_started[t] <= 1'b0;
+                        if (routed && !route_alone)
+                            timing_alone[t] <= 1'b0;
+                        if (timing_started[t] && (timing_count[t] != 16'hFFFF))
+                            timing_count[t] <= timing_count[t] + 16'd1;
+                    end
+
+                    if (granted)
+                        timing_retried[t] <= 1'b0;
+                    else if (routed && route_retry)
+                        timing_retried[t] <= 1'b1;
+                end
+            end
+        end
+    endgenerate
 
     // counters
     reg  [6:0] free_descriptors_sum;
@@ -1017,6 +1075,7 @@ module evb_lookup (
             cnt_drop         <= 1'b0;
             drop_backlog     <= 3'd0;
             decision_valid   <= 1'b0;
+            decision_cycles  <= 16'd0;
             free_descriptors <= 7'd0;
         end else begin
             cnt_fragment_in  <= header_decide && (header_route != ROUTE_RETRY);
@@ -1024,7 +1083,8 @@ module evb_lookup (
             cnt_abort_late   <= abort_decide && abort_late;
             cnt_drop         <= (drop_total != 3'd0);
             drop_backlog     <= (drop_total == 3'd0) ? 3'd0 : drop_total - 3'd1;
-            decision_valid   <= l4_valid && !l4_abort && !l4_to_walk && l4_alone;
+            decision_valid   <= route_end && timing_started[route_port] && timing_alone[route_port] && route_alone;
+            decision_cycles  <= timing_count[route_port];
             free_descriptors <= free_descriptors_sum;
         end
     end
@@ -1112,6 +1172,7 @@ module evb_lookup (
         .head             (order_head),
         .tail_evn         (tail_evn),
         .walk_busy        (order_walk_busy),
+        .hold             (order_hold),
         .read_request     (order_read_request),
         .read_addr        (order_read_addr),
         .link_write_a     (order_link_write_a),
@@ -1129,7 +1190,7 @@ module evb_lookup (
         .cfg_timeout        (cfg_timeout),
         .head_valid         (order_head_valid),
         .head               (order_head),
-        .walk_busy          (order_walk_busy),
+        .walk_busy          (order_hold),
         .desc_valid         (desc_valid),
         .desc_state         (desc_state),
         .desc_expired       (desc_expired),

@@ -2,7 +2,8 @@
 // A new entry after the tail is appended in the cycle of its insert. An
 // entry before the tail is placed by a walk from the head that reads each
 // entry's row, two cycles a step, on spare cycles of the descriptor table.
-// Inserts are turned away while the walk is open.
+// An insert that comes while the walk is open, or while earlier ones still
+// wait, waits in a short queue and is linked, in order, once the walk is over.
 module evb_order_list (
     input  wire         clk,
     input  wire         rst_n,
@@ -21,6 +22,7 @@ module evb_order_list (
     output reg  [5:0]   head,
     output reg  [23:0]  tail_evn,
     output wire         walk_busy,
+    output wire         hold,
     output wire         read_request,
     output wire [5:0]   read_addr,
 
@@ -46,6 +48,16 @@ module evb_order_list (
     reg  [5:0]  walk_current;
     reg  [23:0] walk_evn;
 
+    // Links waiting for the walk. Only the headers and aborts in L1 to L4 and
+    // in the walk register when a walk opens can insert before it ends. Each
+    // link taken from the queue makes room for the one header that L0 may
+    // grant in that cycle, so five entries always suffice.
+    localparam  PENDING_DEPTH = 5;
+
+    reg  [2:0]  pending_count;
+    reg  [5:0]  pending_desc [0:PENDING_DEPTH-1];
+    reg  [23:0] pending_evn [0:PENDING_DEPTH-1];
+
     // the walk and a removal never meet, so they share one link read
     wire [5:0]  link_read_addr = walk_busy ? walk_current : head;
     wire [5:0]  next_link      = order_links[link_read_addr * 6 +: 6];
@@ -61,8 +73,24 @@ module evb_order_list (
         .after(row_after)
     );
 
-    wire        append       = insert && (empty_after || insert_after_tail);
-    wire        walk_request = insert && !append;
+    // The oldest waiting link goes first, as soon as no walk is open
+    wire        pending_valid = (pending_count != 3'd0);
+    wire        pending_go    = pending_valid && !walk_busy;
+    wire        pending_push  = insert && (walk_busy || pending_valid);
+    wire        pending_after_tail;
+
+    evb_serial_after u_pending_after_tail (
+        .a    (pending_evn[0]),
+        .b    (tail_evn),
+        .after(pending_after_tail)
+    );
+
+    wire        link_new     = (insert && !walk_busy && !pending_valid) || pending_go;
+    wire [5:0]  link_desc    = pending_go ? pending_desc[0] : insert_desc;
+    wire [23:0] link_evn     = pending_go ? pending_evn[0] : insert_evn;
+    wire        link_after   = pending_go ? pending_after_tail : insert_after_tail;
+    wire        append       = link_new && (empty_after || link_after);
+    wire        walk_request = link_new && !append;
     wire        walk_empty   = (walk_phase == WALK_START) && !head_valid;
     wire        walk_check   = (walk_phase == WALK_CHECK);
     wire        walk_found   = walk_check && row_after;
@@ -70,13 +98,14 @@ module evb_order_list (
     wire        walk_next    = walk_check && !row_after && (walk_current != tail);
 
     assign walk_busy     = (walk_phase != WALK_IDLE);
+    assign hold          = walk_busy || pending_valid;
     assign read_request = (walk_phase == WALK_READ) || walk_next;
     assign read_addr    = walk_check ? next_link : walk_current;
 
     // port a: the link that points at the new entry
     assign link_write_a = (append && !empty_after) || (walk_found && walk_prev_valid) || walk_at_tail;
     assign link_index_a = walk_check ? (walk_found ? walk_prev : tail) : tail;
-    assign link_value_a = walk_check ? walk_desc : insert_desc;
+    assign link_value_a = walk_check ? walk_desc : link_desc;
 
     // port b: the new entry's own link
     assign link_write_b = walk_found;
@@ -94,12 +123,12 @@ module evb_order_list (
             if (append) begin
                 if (empty_after) begin
                     head_valid <= 1'b1;
-                    head       <= insert_desc;
+                    head       <= link_desc;
                 end else if (remove) begin
                     head <= next_link;
                 end
-                tail     <= insert_desc;
-                tail_evn <= insert_evn;
+                tail     <= link_desc;
+                tail_evn <= link_evn;
             end else if (remove) begin
                 if (last_leaves)
                     head_valid <= 1'b0;
@@ -136,8 +165,8 @@ module evb_order_list (
                 WALK_IDLE: begin
                     if (walk_request) begin
                         walk_phase      <= WALK_START;
-                        walk_desc       <= insert_desc;
-                        walk_evn        <= insert_evn;
+                        walk_desc       <= link_desc;
+                        walk_evn        <= link_evn;
                         walk_prev_valid <= 1'b0;
                     end
                 end
@@ -166,10 +195,46 @@ module evb_order_list (
         end
     end
 
+    // waiting links, oldest in entry 0
+    wire [2:0]  pending_slot = pending_count - {2'd0, pending_go};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pending_count <= 3'd0;
+        else
+            pending_count <= pending_count + {2'd0, pending_push} - {2'd0, pending_go};
+    end
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < PENDING_DEPTH; slot = slot + 1) begin : g_pending
+            wire load = pending_push && (pending_slot == slot);
+
+            if (slot < PENDING_DEPTH - 1) begin : g_shift
+                always @(posedge clk) begin
+                    if (load) begin
+                        pending_desc[slot] <= insert_desc;
+                        pending_evn[slot]  <= insert_evn;
+                    end else if (pending_go) begin
+                        pending_desc[slot] <= pending_desc[slot + 1];
+                        pending_evn[slot]  <= pending_evn[slot + 1];
+                    end
+                end
+            end else begin : g_last
+                always @(posedge clk) begin
+                    if (load) begin
+                        pending_desc[slot] <= insert_desc;
+                        pending_evn[slot]  <= insert_evn;
+                    end
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n) begin
         if (rst_n) begin
-            assert (!(insert && walk_busy));
-            assert (!(remove && walk_busy));
+            assert (!(pending_push && !pending_go && (pending_count == PENDING_DEPTH)));
+            assert (!(remove && hold));
         end
     end
 

@@ -281,7 +281,7 @@ module evb_top #(
     wire         cnt_abort_late;
     wire         cnt_drop;
     wire         decision_valid;
-    wire [3:0]   decision_cycles;
+    wire [15:0]  decision_cycles;
     wire [6:0]   free_descriptors;
 
     evb_lookup u_lookup (
@@ -331,6 +331,7 @@ module evb_top #(
         .fc_pages(fc_pages),
         .cfg_source_enable(cfg_source_enable),
         .cfg_timeout(cfg_timeout),
+        .port_drop(port_drop),
         .cnt_fragment_in(cnt_fragment_in),
         .cnt_event_sent(cnt_event_sent),
         .cnt_event_timeout(cnt_event_timeout),
