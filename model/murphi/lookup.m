@@ -1,4 +1,4 @@
--- Lookup pipeline L0 to L4 cycle by cycle with its tables, walk register, staged free and quarantine; leaves out aborts, counts and masks, the sequencer's row reads, the straggler stream and event-number wrap, takes the released events for the frontier and the order walk for its port reads only
+-- Lookup pipeline L0 to L4 cycle by cycle with its tables, walk register, staged free and quarantine; leaves out aborts, counts and masks, the sequencer's row reads, the straggler stream and event-number wrap, takes the released events for the frontier and the order walk for its port reads and the links that wait for it
 
 const
   SOURCES: 3;
@@ -94,6 +94,8 @@ var
 
   order_phase: order_phase_t;
   order_steps: step_t;
+  pending_count: 0..DESCS;
+  pending_desc: array [0..DESCS-1] of desc_t;
 
   -- free prepared in the cycle before it fires
   free_ready: boolean;
@@ -126,6 +128,33 @@ end;
 function reusable(d: desc_t): boolean;
 begin
   return !desc_valid[d] & !held[d];
+end;
+
+function pending(d: desc_t): boolean;
+begin
+  return exists i: 0..DESCS-1 do i < pending_count & pending_desc[i] = d end;
+end;
+
+-- in the order list: valid, and no longer waiting for its link
+function listed(d: desc_t): boolean;
+begin
+  return desc_valid[d] & !pending(d);
+end;
+
+-- Order walk steps to place event e, or 0 if it goes after the tail
+function order_walk_steps(e: event_t): step_t;
+var steps: step_t;
+begin
+  if !(exists d: desc_t do listed(d) & owner[d] > e end) then
+    return 0;
+  end;
+  steps := 1;
+  for d: desc_t do
+    if listed(d) & owner[d] < e then
+      steps := steps + 1;
+    end;
+  end;
+  return steps;
 end;
 
 function first_reusable(): desc_t;
@@ -206,8 +235,9 @@ end;
 ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
   rule "cycle"
     (g = 0 | (can_grant() & !busy[(g-1) / EVENTS] & grants_left > 0))
-    -- the sequencer reads a row after its write-back, so nothing is picked before that
-    & (f = DESCS | (desc_valid[f] & !(writeback_valid & writeback_desc = f)))
+    -- the sequencer reads a row after its write-back, so nothing is picked before that, and it
+    -- releases nothing that still waits for its order-list link
+    & (f = DESCS | (desc_valid[f] & !(writeback_valid & writeback_desc = f) & !pending(f)))
   ==>
   var h: header_t; w: walk_t; outcome: outcome_t; n: desc_t; e: event_t; s: source_t; b: bucket_t;
       decide: boolean; walk_decide: boolean; to_walk: boolean; blocked: boolean;
@@ -216,7 +246,7 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
       l2_read: boolean; writeback_go: boolean; walk_go: boolean; order_go: boolean;
       spare_request: boolean; insert_ok: boolean; freeing: boolean;
       change: boolean; change_bucket: bucket_t; change_valid: boolean; change_head: desc_t;
-      preds: boolean; release_held: boolean; steps: step_t;
+      preds: boolean; release_held: boolean; steps: step_t; order_busy: boolean; link_waits: boolean;
       l0: header_t; freed: desc_t;
       pick_link_valid: boolean; pick_link: desc_t; pick_at_head: boolean;
       pick_predecessor: array [desc_t] of boolean; prepare: boolean;
@@ -308,8 +338,7 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
     end;
 
     -- one write-back entry, so an insert waits for the port
-    insert_ok := (exists d: desc_t do reusable(d) end) & order_phase = ORDER_IDLE
-                 & !(writeback_valid & !writeback_go);
+    insert_ok := (exists d: desc_t do reusable(d) end) & !(writeback_valid & !writeback_go);
 
     if decide then
       if blocked then
@@ -420,6 +449,8 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
     end;
 
     -- order walk, two cycles a step on the lowest port priority
+    order_busy := order_phase != ORDER_IDLE;
+    link_waits := pending_count > 0;
     switch order_phase
     case ORDER_START:
       order_phase := ORDER_READ;
@@ -442,18 +473,36 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
     else
     end;
 
-    -- insert at the bucket head, linked to the head as the decision sees it
-    if outcome = INSERT then
-      b := hash(e);
-      if (exists d: desc_t do desc_valid[d] & owner[d] > e end) then
-        steps := 1;
-        for d: desc_t do
-          if desc_valid[d] & owner[d] < e then
-            steps := steps + 1;
-          end;
-        end;
+    -- the oldest waiting link once no walk is open, which may open its own walk
+    if !order_busy & link_waits then
+      steps := order_walk_steps(owner[pending_desc[0]]);
+      if steps > 0 then
         order_phase := ORDER_START;
         order_steps := steps;
+      end;
+      for i: 0..DESCS-2 do
+        if i + 1 < pending_count then
+          pending_desc[i] := pending_desc[i + 1];
+        end;
+      end;
+      pending_count := pending_count - 1;
+      undefine pending_desc[pending_count];
+    end;
+
+    -- insert at the bucket head, linked to the head as the decision sees it. The order-list link
+    -- waits while a walk is open or earlier links wait.
+    if outcome = INSERT then
+      b := hash(e);
+      if order_busy | link_waits then
+        assert pending_count < DESCS "link queue overflows";
+        pending_desc[pending_count] := n;
+        pending_count := pending_count + 1;
+      else
+        steps := order_walk_steps(e);
+        if steps > 0 then
+          order_phase := ORDER_START;
+          order_steps := steps;
+        end;
       end;
       desc_valid[n] := true;
       owner[n] := e;
@@ -686,6 +735,8 @@ begin
   drain_walk := false;
   order_phase := ORDER_IDLE;
   undefine order_steps;
+  pending_count := 0;
+  undefine pending_desc;
   free_ready := false;
   undefine free_desc;
   undefine free_link_valid;
@@ -742,6 +793,9 @@ invariant "never two descriptors for one live event"
 
 invariant "bucket chains hold every valid descriptor once"
   chains_ok();
+
+invariant "a link that waits for the order walk is a valid descriptor's"
+  forall i: 0..DESCS-1 do i < pending_count -> desc_valid[pending_desc[i]] end;
 
 invariant "a waiting write-back entry is the newest row of a valid descriptor"
   writeback_valid -> desc_valid[writeback_desc] & owner[writeback_desc] = writeback_event;
