@@ -387,7 +387,8 @@ runs the same bench on the routed block's netlist with four seeds.
      - required
      - RTL
      - final netlist
-   * - bucket decision, header grant to decision, no other event in the bucket
+   * - bucket decision, first header grant to the route that ends the lookup,
+       no other event in the bucket
      - at most 5 cycles
      - 5
      - 5 (each seed)

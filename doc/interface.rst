@@ -514,8 +514,10 @@ core reset. They read as zero while the core is in reset.
      - ``DECISION_MAX``
      - RO
      - 0
-     - longest header grant to bucket decision, in core cycles, over headers
-       whose bucket held no other event
+     - bits 15..0: longest time in core cycles from a header's first grant to
+       the route that ends its lookup (buffer, straggler or drop), over
+       headers whose bucket held no other event. A retry does not end it, and
+       it holds at 0xFFFF
    * - 0x03C
      - ``READ_LATENCY_MAX``
      - RO

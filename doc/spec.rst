@@ -398,11 +398,32 @@ single-port. The hash is the XOR of the three bytes of the event number.
        drop or retry is decided here
 
 A header whose bucket holds no other event is decided in L4, the fifth cycle
-counting its grant in L0 as the first, whatever else the lookup is doing. Its
-route is registered there and reaches the port in the next cycle.
-``DECISION_MAX`` counts the five cycles. No header is held once it has been
-granted. Work that needs a table port beyond the header
-reads is fitted around them:
+counting its grant in L0 as the first, whatever else the lookup is doing once
+it has been granted. Its route is registered there and reaches the port in the
+next cycle. No header is held once it has been granted, but the grant itself
+can wait. L0 grants nothing while an order walk is open, so a header that asks
+then waits for the walk to end. A walk takes two cycles for each event it
+reads and two more, which is at most 128 cycles with 63 events in the order
+list, plus any cycles in which the bucket walk or a write-back takes the table
+port. Links that waited for the walk can each open a walk of their own right
+after it (see Order list and frontier), and L0 may grant in the one cycle
+between two such walks, so in the worst case a header waits for six walks in a
+row. For example, with events 100, 102, ..., 218 open, the insert of event 217
+opens a walk of 122 cycles, and a header that asks a few cycles after the
+insert is granted about 120 cycles after it asked.
+
+``DECISION_MAX`` holds the longest time from a header's first grant to the
+route that ends its lookup (buffer, straggler or drop), over headers whose
+bucket held no other event at each of their decisions. It is counted so that a
+header decided in L4 at once reads 5, and it saturates at 65,535. A retry ends
+nothing, so a header that is told to retry keeps the time of its first grant,
+and one that waits for a free descriptor reads above 5. The time is kept for
+each source port. When a port drops its retried header after a link reset,
+the drop ends that header's time, and a malformed fragment that the port
+drops while its header waits for the retry also restarts the time, which then
+reads low.
+
+Work that needs a table port beyond the header reads is fitted around them:
 
 - The descriptor table serves the L2 read first. A row write at insert, a
   sequencer row read, a bucket walk step and an order walk step take the
@@ -419,8 +440,9 @@ reads is fitted around them:
   route, in a cycle in which no header is in L4, and L0 grants nothing while
   it waits for one.
 - While an order walk is open, L0 grants nothing, so the walk has the
-  descriptor table at two cycles a step, and a header already granted that
-  would insert a new event is told to retry.
+  descriptor table at two cycles a step. A header already granted that
+  would insert a new event is inserted at once, and only its order-list link
+  waits for the walk.
 
 A header reads the tables up to four cycles before it reaches L4, so the
 tables can be stale by then. The lookup covers this in three ways:
@@ -545,8 +567,17 @@ across the wrap of the event number. A new event after the tail is appended at
 once.
 A new event before the tail is inserted in order by a walk from the head,
 which reads each descriptor's row (two cycles a step). While the walk is
-open, L0 grants nothing, headers already granted that would insert are told
-to retry, and the sequencer neither releases nor retires.
+open, L0 grants nothing. An event that a header or abort already granted
+inserts meanwhile gets its descriptor, its bucket entry and its route at once,
+and its order-list link waits in a queue of five. Only the headers and aborts
+in L1 to L4 and in the walk register when the walk opens can insert before it
+ends, so five entries are enough. Once no walk is open, the queue links one
+entry a cycle in the order of the inserts. An entry after the tail is
+appended, and one before the tail opens its own walk. Later inserts join the
+queue while it holds an entry. While a walk is open or a link waits, the
+sequencer neither releases nor retires, so the frontier never passes an event
+that is not yet in the list. Links that open walks one after another therefore
+hold back releases for the whole chain.
 
 The frontier is the number of the last released or retired event. After a
 core reset it is unset, and the first header or abort that L0 grants sets it to
@@ -1139,8 +1170,9 @@ or ``PREPARE_DROPS_ON_LINKING_INSERT`` constant set to false, a preparation
 that a free or a linking insert has made stale is kept, and the model reports
 the stale predecessor. It leaves out aborts, counts and masks, the sequencer's
 row reads and the straggler stream, takes the set of released events in place
-of the frontier, and keeps only the port reads of the order walk. The design
-review table lists the test or run that covers each finding.
+of the frontier, and keeps of the order walk its port reads and the links
+that wait for it. The design review table lists the test or run that covers
+each finding.
 
 The messages model found that aborts of absent events could leave a retired
 marker in every descriptor, with no release that could free them, which is
