@@ -140,9 +140,12 @@ module evb_lookup (
     reg          bucket_write_valid;
     reg  [7:0]   bucket_write_hash;
     reg  [5:0]   bucket_write_head;
-    reg          writeback_valid;
-    reg  [5:0]   writeback_desc;
-    reg  [23:0]  writeback_evn;
+    reg  [2:0]   writeback_queued;
+    reg  [5:0]   writeback_queue_desc [0:2];
+    reg  [23:0]  writeback_queue_evn [0:2];
+    wire         writeback_valid = writeback_queued[0];
+    wire [5:0]   writeback_desc  = writeback_queue_desc[0];
+    wire [23:0]  writeback_evn   = writeback_queue_evn[0];
 
     // pipeline stages, which never hold
     reg          l1_valid;
@@ -342,9 +345,7 @@ module evb_lookup (
     wire         strag_taken       = strag_busy || strag_claim;
     wire         fc_idle           = !fc_load && !fc_valid;
     wire         writeback_go;
-    wire         writeback_full    = writeback_valid && !writeback_go;
-    // One write-back entry, so a second insert while it waits is turned away
-    wire         insert_ok         = alloc_valid && !writeback_full;
+    wire         insert_ok         = alloc_valid;
 
     wire         absent            = !hit;
     wire         new_event         = absent && after_frontier;
@@ -564,7 +565,18 @@ module evb_lookup (
         end
     end
 
-    // L3: row read issued in L2, with the write-back entry forwarded
+    // L3: row read issued in L2, with a waiting write-back row forwarded
+    wire [2:0]   writeback_hits;
+    wire [2:0]   writeback_matches;
+
+    genvar w;
+    generate
+        for (w = 0; w < 3; w = w + 1) begin : g_writeback_forward
+            assign writeback_hits[w]    = writeback_queued[w] && (writeback_queue_desc[w] == l2_addr);
+            assign writeback_matches[w] = (writeback_queue_evn[w] == l2_evn);
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             l3_valid             <= 1'b0;
@@ -601,8 +613,8 @@ module evb_lookup (
             l3_addr_valid        <= read_desc_valid;
             l3_link_valid        <= read_link_valid;
             l3_link              <= read_link;
-            l3_writeback_hit     <= writeback_valid && (l2_addr == writeback_desc);
-            l3_writeback_match   <= (writeback_evn == l2_evn);
+            l3_writeback_hit     <= |writeback_hits;
+            l3_writeback_match   <= |(writeback_hits & writeback_matches);
             l3_walk_seen         <= l2_walk_seen;
         end
     end
@@ -737,16 +749,13 @@ module evb_lookup (
         end
     end
 
-    // bucket valid bits, bucket write and row write-back
+    // bucket valid bits and bucket write
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bucket_valid       <= 256'd0;
             bucket_write_valid <= 1'b0;
             bucket_write_hash  <= 8'd0;
             bucket_write_head  <= 6'd0;
-            writeback_valid    <= 1'b0;
-            writeback_desc     <= 6'd0;
-            writeback_evn      <= 24'd0;
         end else begin
             if (insert_now)
                 bucket_valid[dec_hash] <= 1'b1;
@@ -756,16 +765,51 @@ module evb_lookup (
             bucket_write_valid <= insert_now || (head_unlink && free_link_valid);
             bucket_write_hash  <= change_hash;
             bucket_write_head  <= change_head;
-
-            if (insert_now) begin
-                writeback_valid <= 1'b1;
-                writeback_desc  <= alloc_desc;
-                writeback_evn   <= dec_evn;
-            end else if (writeback_go) begin
-                writeback_valid <= 1'b0;
-            end
         end
     end
+
+    // Row write-back queue, oldest in entry 0. An insert's bucket write keeps
+    // L0 from granting in the next cycle, so L2 is empty three cycles after
+    // each insert and the oldest row goes then at the latest. At most the
+    // rows of the last three inserts wait, and no insert is turned away.
+    wire [2:0]   writeback_kept = writeback_go ? {1'b0, writeback_queued[2:1]} : writeback_queued;
+    wire [2:0]   writeback_load = {3{insert_now}} & ~writeback_kept & {writeback_kept[1:0], 1'b1};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            writeback_queued <= 3'd0;
+        else
+            writeback_queued <= writeback_kept | writeback_load;
+    end
+
+    generate
+        for (w = 0; w < 3; w = w + 1) begin : g_writeback
+            if (w < 2) begin : g_shift
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        writeback_queue_desc[w] <= 6'd0;
+                        writeback_queue_evn[w]  <= 24'd0;
+                    end else if (writeback_load[w]) begin
+                        writeback_queue_desc[w] <= alloc_desc;
+                        writeback_queue_evn[w]  <= dec_evn;
+                    end else if (writeback_go) begin
+                        writeback_queue_desc[w] <= writeback_queue_desc[w + 1];
+                        writeback_queue_evn[w]  <= writeback_queue_evn[w + 1];
+                    end
+                end
+            end else begin : g_last
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        writeback_queue_desc[w] <= 6'd0;
+                        writeback_queue_evn[w]  <= 24'd0;
+                    end else if (writeback_load[w]) begin
+                        writeback_queue_desc[w] <= alloc_desc;
+                        writeback_queue_evn[w]  <= dec_evn;
+                    end
+                end
+            end
+        end
+    endgenerate
 
     // abort register
     wire abort_leaves = abort_decide && !abort_retry;
@@ -1238,8 +1282,10 @@ module evb_lookup (
             assert (!(ap_valid && !desc_valid[ap_desc]));
             assert (!(ap_valid && count_zero[ap_desc] && !(count_up_now && (hit_desc == ap_desc))));
             assert (!(insert_now && (desc_valid[alloc_desc] || desc_held[alloc_desc])));
-            assert (!(insert_now && writeback_full));
-            assert (!(free_fire && writeback_valid && (free_desc == writeback_desc)));
+            assert (!(insert_now && (writeback_kept == 3'b111)));
+            assert (!(free_fire && writeback_queued[0] && (free_desc == writeback_queue_desc[0])));
+            assert (!(free_fire && writeback_queued[1] && (free_desc == writeback_queue_desc[1])));
+            assert (!(free_fire && writeback_queued[2] && (free_desc == writeback_queue_desc[2])));
             assert (!(free_ready && !free_candidate[free_desc]));
             assert (!(desc_enable && !desc_write && writeback_valid && !l2_read));
             assert ((predecessor & (predecessor - 64'd1)) == 64'd0);
