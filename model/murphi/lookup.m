@@ -8,6 +8,7 @@ const
   GRANTS: 4;
   SHARED_BUCKET_EVENTS: 3;
   STARVE_LIMIT: 7;
+  WRITEBACK_DEPTH: 3;
   DRAIN_CYCLES: 5;
 
   -- Set one of these false to replay the matching counterexample
@@ -75,9 +76,9 @@ var
   bucket_write_head: desc_t;
 
   desc_table: array [desc_t] of event_t;
-  writeback_valid: boolean;
-  writeback_desc: desc_t;
-  writeback_event: event_t;
+  writeback_count: 0..WRITEBACK_DEPTH;
+  writeback_desc: array [0..WRITEBACK_DEPTH-1] of desc_t;
+  writeback_event: array [0..WRITEBACK_DEPTH-1] of event_t;
   starve_count: 0..STARVE_LIMIT;
 
   desc_valid: array [desc_t] of boolean;
@@ -128,6 +129,11 @@ end;
 function reusable(d: desc_t): boolean;
 begin
   return !desc_valid[d] & !held[d];
+end;
+
+function writeback_waits(d: desc_t): boolean;
+begin
+  return exists i: 0..WRITEBACK_DEPTH-1 do i < writeback_count & writeback_desc[i] = d end;
 end;
 
 function pending(d: desc_t): boolean;
@@ -237,7 +243,7 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
     (g = 0 | (can_grant() & !busy[(g-1) / EVENTS] & grants_left > 0))
     -- the sequencer reads a row after its write-back, so nothing is picked before that, and it
     -- releases nothing that still waits for its order-list link
-    & (f = DESCS | (desc_valid[f] & !(writeback_valid & writeback_desc = f) & !pending(f)))
+    & (f = DESCS | (desc_valid[f] & !writeback_waits(f) & !pending(f)))
   ==>
   var h: header_t; w: walk_t; outcome: outcome_t; n: desc_t; e: event_t; s: source_t; b: bucket_t;
       decide: boolean; walk_decide: boolean; to_walk: boolean; blocked: boolean;
@@ -288,11 +294,11 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
     -- descriptor table port: L2 read, write-back, bucket walk, order walk
     l2_read := stage[2].valid & stage[2].bucket_valid & !stage[2].forced
                & !(walk.valid & hash(walk.event) = hash(stage[2].event));
-    writeback_go := writeback_valid & !l2_read;
-    walk_go := walk.valid & walk.phase = WALK_READ & !l2_read & !writeback_valid;
-    order_go := order_read_request() & !l2_read & !writeback_valid
+    writeback_go := writeback_count > 0 & !l2_read;
+    walk_go := walk.valid & walk.phase = WALK_READ & !l2_read & writeback_count = 0;
+    order_go := order_read_request() & !l2_read & writeback_count = 0
                 & !(walk.valid & walk.phase = WALK_READ);
-    spare_request := writeback_valid | (walk.valid & walk.phase = WALK_READ) | order_read_request();
+    spare_request := writeback_count > 0 | (walk.valid & walk.phase = WALK_READ) | order_read_request();
 
     -- L4 compare, or the walk register in a cycle without a header in L4
     h := stage[4];
@@ -337,8 +343,8 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
       end;
     end;
 
-    -- one write-back entry, so an insert waits for the port
-    insert_ok := (exists d: desc_t do reusable(d) end) & !(writeback_valid & !writeback_go);
+    -- the write-back queue always has room, so only a free descriptor is needed
+    insert_ok := exists d: desc_t do reusable(d) end;
 
     if decide then
       if blocked then
@@ -380,7 +386,7 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
       l0.walk_seen := false;
     end;
 
-    -- L2 row read, with the waiting write-back entry forwarded
+    -- L2 row read, with a waiting write-back row forwarded
     if stage[2].valid then
       stage[2].walk_seen := walk.valid & hash(walk.event) = hash(stage[2].event);
     end;
@@ -388,8 +394,14 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
       a := stage[2].head;
       stage[2].read := true;
       stage[2].address := a;
-      if writeback_valid & writeback_desc = a then
-        stage[2].row := writeback_event;
+      if writeback_waits(a) then
+        for i: 0..WRITEBACK_DEPTH-1 do
+          if i < writeback_count then
+            if writeback_desc[i] = a then
+              stage[2].row := writeback_event[i];
+            end;
+          end;
+        end;
       else
         stage[2].row := desc_table[a];
       end;
@@ -532,17 +544,24 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
       end;
     end;
 
-    -- write-back entry, written when no L2 read needs the port
+    -- write-back queue, the oldest row written when no L2 read needs the port
     if writeback_go then
-      desc_table[writeback_desc] := writeback_event;
-      writeback_valid := false;
-      undefine writeback_desc;
-      undefine writeback_event;
+      desc_table[writeback_desc[0]] := writeback_event[0];
+      for i: 0..WRITEBACK_DEPTH-2 do
+        if i + 1 < writeback_count then
+          writeback_desc[i] := writeback_desc[i + 1];
+          writeback_event[i] := writeback_event[i + 1];
+        end;
+      end;
+      writeback_count := writeback_count - 1;
+      undefine writeback_desc[writeback_count];
+      undefine writeback_event[writeback_count];
     end;
     if outcome = INSERT then
-      writeback_valid := true;
-      writeback_desc := n;
-      writeback_event := e;
+      assert writeback_count < WRITEBACK_DEPTH "write-back queue overflows";
+      writeback_desc[writeback_count] := n;
+      writeback_event[writeback_count] := e;
+      writeback_count := writeback_count + 1;
     end;
 
     -- free and unlink from the prepared values, which must still match the tables
@@ -717,7 +736,7 @@ begin
   undefine bucket_write_bucket;
   undefine bucket_write_head;
   undefine desc_table;
-  writeback_valid := false;
+  writeback_count := 0;
   undefine writeback_desc;
   undefine writeback_event;
   starve_count := 0;
@@ -797,8 +816,10 @@ invariant "bucket chains hold every valid descriptor once"
 invariant "a link that waits for the order walk is a valid descriptor's"
   forall i: 0..DESCS-1 do i < pending_count -> desc_valid[pending_desc[i]] end;
 
-invariant "a waiting write-back entry is the newest row of a valid descriptor"
-  writeback_valid -> desc_valid[writeback_desc] & owner[writeback_desc] = writeback_event;
+invariant "a waiting write-back row is the newest row of a valid descriptor"
+  forall i: 0..WRITEBACK_DEPTH-1 do
+    i < writeback_count -> desc_valid[writeback_desc[i]] & owner[writeback_desc[i]] = writeback_event[i]
+  end;
 
 liveness "every granted header is decided"
   forall s: source_t do !busy[s] end;
