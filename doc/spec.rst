@@ -456,12 +456,14 @@ tables can be stale by then. The lookup covers this in three ways:
 - Each change of a bucket head (insert or unlink) is broadcast to the headers
   in L0 to L4 with the same hash, which take the new head in place of the one
   they read. An insert links the new descriptor to the head as L4 sees it.
-- A descriptor row write at insert waits in a write-back register until it
-  gets the table port. It goes before every other client of the spare cycles,
-  so only an L2 read can meet a waiting entry, and an L2 read issued while the
-  entry waits, at the entry's address, takes the entry's event number instead
-  of the row. A header that would insert while the register still waits is
-  told to retry.
+- A descriptor row write at insert waits in a write-back queue of three
+  entries until it gets the table port. The queue goes before every other
+  client of the spare cycles, so only an L2 read can meet a waiting entry, and
+  an L2 read issued while an entry waits, at the entry's address, takes the
+  entry's event number instead of the row. An insert's bucket write keeps L0
+  from granting in the next cycle, so L2 is empty three cycles after every
+  insert. At most the rows of the last three inserts wait, and no insert is
+  told to retry for want of room.
 
 A hit is taken only if the descriptor is still valid at L4. A freed
 descriptor is not reused until every header that was in L0 to L4 or in the
@@ -1161,7 +1163,7 @@ pages, in fragments of at most two pages. It leaves out pipeline timing, the
 quarantine of freed descriptors, the link-write queue, event-number wrap, the
 direct straggler path, the source mask and timeout values, and core resets. The
 other model covers the lookup pipeline cycle by cycle with the tables, the
-walk register, the write-back register, the staged free, the quarantine and
+walk register, the write-back queue, the staged free, the quarantine and
 the stalls and bypasses stated above, at every header spacing, for three
 sources, four events (three of them in one bucket), three descriptors and four
 grants. When a free fires, the model checks that the link and predecessor
