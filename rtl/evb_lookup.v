@@ -141,11 +141,11 @@ module evb_lookup (
     reg  [7:0]   bucket_write_hash;
     reg  [5:0]   bucket_write_head;
     reg  [2:0]   writeback_queued;
-    reg  [5:0]   writeback_queue_desc [0:2];
-    reg  [23:0]  writeback_queue_evn [0:2];
+    reg  [17:0]  writeback_queue_desc;
+    reg  [71:0]  writeback_queue_evn;
     wire         writeback_valid = writeback_queued[0];
-    wire [5:0]   writeback_desc  = writeback_queue_desc[0];
-    wire [23:0]  writeback_evn   = writeback_queue_evn[0];
+    wire [5:0]   writeback_desc  = writeback_queue_desc[5:0];
+    wire [23:0]  writeback_evn   = writeback_queue_evn[23:0];
 
     // pipeline stages, which never hold
     reg          l1_valid;
@@ -572,8 +572,8 @@ module evb_lookup (
     genvar w;
     generate
         for (w = 0; w < 3; w = w + 1) begin : g_writeback_forward
-            assign writeback_hits[w]    = writeback_queued[w] && (writeback_queue_desc[w] == l2_addr);
-            assign writeback_matches[w] = (writeback_queue_evn[w] == l2_evn);
+            assign writeback_hits[w]    = writeback_queued[w] && (writeback_queue_desc[w * 6 +: 6] == l2_addr);
+            assign writeback_matches[w] = (writeback_queue_evn[w * 24 +: 24] == l2_evn);
         end
     endgenerate
 
@@ -787,24 +787,24 @@ module evb_lookup (
             if (w < 2) begin : g_shift
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
-                        writeback_queue_desc[w] <= 6'd0;
-                        writeback_queue_evn[w]  <= 24'd0;
+                        writeback_queue_desc[w * 6 +: 6]  <= 6'd0;
+                        writeback_queue_evn[w * 24 +: 24] <= 24'd0;
                     end else if (writeback_load[w]) begin
-                        writeback_queue_desc[w] <= alloc_desc;
-                        writeback_queue_evn[w]  <= dec_evn;
+                        writeback_queue_desc[w * 6 +: 6]  <= alloc_desc;
+                        writeback_queue_evn[w * 24 +: 24] <= dec_evn;
                     end else if (writeback_go) begin
-                        writeback_queue_desc[w] <= writeback_queue_desc[w + 1];
-                        writeback_queue_evn[w]  <= writeback_queue_evn[w + 1];
+                        writeback_queue_desc[w * 6 +: 6]  <= writeback_queue_desc[w * 6 + 6 +: 6];
+                        writeback_queue_evn[w * 24 +: 24] <= writeback_queue_evn[w * 24 + 24 +: 24];
                     end
                 end
             end else begin : g_last
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
-                        writeback_queue_desc[w] <= 6'd0;
-                        writeback_queue_evn[w]  <= 24'd0;
+                        writeback_queue_desc[w * 6 +: 6]  <= 6'd0;
+                        writeback_queue_evn[w * 24 +: 24] <= 24'd0;
                     end else if (writeback_load[w]) begin
-                        writeback_queue_desc[w] <= alloc_desc;
-                        writeback_queue_evn[w]  <= dec_evn;
+                        writeback_queue_desc[w * 6 +: 6]  <= alloc_desc;
+                        writeback_queue_evn[w * 24 +: 24] <= dec_evn;
                     end
                 end
             end
@@ -1053,11 +1053,11 @@ module evb_lookup (
     wire       route_end    = route_valid && (route_kind != ROUTE_RETRY);
     wire       route_retry  = route_valid && (route_kind == ROUTE_RETRY);
 
-    reg         route_alone;
-    reg  [7:0]  timing_started;
-    reg  [7:0]  timing_alone;
-    reg  [7:0]  timing_retried;
-    reg  [15:0] timing_count [0:7];
+    reg          route_alone;
+    reg  [7:0]   timing_started;
+    reg  [7:0]   timing_alone;
+    reg  [7:0]   timing_retried;
+    reg  [127:0] timing_count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -1080,12 +1080,12 @@ module evb_lookup (
                     timing_started[t] <= 1'b0;
                     timing_alone[t]   <= 1'b0;
                     timing_retried[t] <= 1'b0;
-                    timing_count[t]   <= 16'd0;
+                    timing_count[t * 16 +: 16] <= 16'd0;
                 end else begin
                     if (granted && !timing_started[t]) begin
                         timing_started[t] <= 1'b1;
                         timing_alone[t]   <= 1'b1;
-                        timing_count[t]   <= 16'd1;
+                        timing_count[t * 16 +: 16] <= 16'd1;
                     end else begin
                         if (routed && route_end)
                             timing_started[t] <= 1'b0;
@@ -1093,8 +1093,8 @@ module evb_lookup (
                             timing_started[t] <= 1'b0;
                         if (routed && !route_alone)
                             timing_alone[t] <= 1'b0;
-                        if (timing_started[t] && (timing_count[t] != 16'hFFFF))
-                            timing_count[t] <= timing_count[t] + 16'd1;
+                        if (timing_started[t] && (timing_count[t * 16 +: 16] != 16'hFFFF))
+                            timing_count[t * 16 +: 16] <= timing_count[t * 16 +: 16] + 16'd1;
                     end
 
                     if (granted)
@@ -1128,7 +1128,7 @@ module evb_lookup (
             cnt_drop         <= (drop_total != 3'd0);
             drop_backlog     <= (drop_total == 3'd0) ? 3'd0 : drop_total - 3'd1;
             decision_valid   <= route_end && timing_started[route_port] && timing_alone[route_port] && route_alone;
-            decision_cycles  <= timing_count[route_port];
+            decision_cycles  <= timing_count[route_port * 16 +: 16];
             free_descriptors <= free_descriptors_sum;
         end
     end
@@ -1283,9 +1283,9 @@ module evb_lookup (
             assert (!(ap_valid && count_zero[ap_desc] && !(count_up_now && (hit_desc == ap_desc))));
             assert (!(insert_now && (desc_valid[alloc_desc] || desc_held[alloc_desc])));
             assert (!(insert_now && (writeback_kept == 3'b111)));
-            assert (!(free_fire && writeback_queued[0] && (free_desc == writeback_queue_desc[0])));
-            assert (!(free_fire && writeback_queued[1] && (free_desc == writeback_queue_desc[1])));
-            assert (!(free_fire && writeback_queued[2] && (free_desc == writeback_queue_desc[2])));
+            assert (!(free_fire && writeback_queued[0] && (free_desc == writeback_queue_desc[0 +: 6])));
+            assert (!(free_fire && writeback_queued[1] && (free_desc == writeback_queue_desc[6 +: 6])));
+            assert (!(free_fire && writeback_queued[2] && (free_desc == writeback_queue_desc[12 +: 6])));
             assert (!(free_ready && !free_candidate[free_desc]));
             assert (!(desc_enable && !desc_write && writeback_valid && !l2_read));
             assert ((predecessor & (predecessor - 64'd1)) == 64'd0);

@@ -55,8 +55,8 @@ module evb_order_list (
     localparam  PENDING_DEPTH = 5;
 
     reg  [2:0]  pending_count;
-    reg  [5:0]  pending_desc [0:PENDING_DEPTH-1];
-    reg  [23:0] pending_evn [0:PENDING_DEPTH-1];
+    reg  [6 * PENDING_DEPTH - 1:0]  pending_desc;
+    reg  [24 * PENDING_DEPTH - 1:0] pending_evn;
 
     // the walk and a removal never meet, so they share one link read
     wire [5:0]  link_read_addr = walk_busy ? walk_current : head;
@@ -80,14 +80,14 @@ module evb_order_list (
     wire        pending_after_tail;
 
     evb_serial_after u_pending_after_tail (
-        .a    (pending_evn[0]),
+        .a    (pending_evn[23:0]),
         .b    (tail_evn),
         .after(pending_after_tail)
     );
 
     wire        link_new     = (insert && !walk_busy && !pending_valid) || pending_go;
-    wire [5:0]  link_desc    = pending_go ? pending_desc[0] : insert_desc;
-    wire [23:0] link_evn     = pending_go ? pending_evn[0] : insert_evn;
+    wire [5:0]  link_desc    = pending_go ? pending_desc[5:0] : insert_desc;
+    wire [23:0] link_evn     = pending_go ? pending_evn[23:0] : insert_evn;
     wire        link_after   = pending_go ? pending_after_tail : insert_after_tail;
     wire        append       = link_new && (empty_after || link_after);
     wire        walk_request = link_new && !append;
@@ -211,20 +211,26 @@ module evb_order_list (
             wire load = pending_push && (pending_slot == slot);
 
             if (slot < PENDING_DEPTH - 1) begin : g_shift
-                always @(posedge clk) begin
-                    if (load) begin
-                        pending_desc[slot] <= insert_desc;
-                        pending_evn[slot]  <= insert_evn;
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        pending_desc[slot * 6 +: 6]  <= 6'd0;
+                        pending_evn[slot * 24 +: 24] <= 24'd0;
+                    end else if (load) begin
+                        pending_desc[slot * 6 +: 6]  <= insert_desc;
+                        pending_evn[slot * 24 +: 24] <= insert_evn;
                     end else if (pending_go) begin
-                        pending_desc[slot] <= pending_desc[slot + 1];
-                        pending_evn[slot]  <= pending_evn[slot + 1];
+                        pending_desc[slot * 6 +: 6]  <= pending_desc[slot * 6 + 6 +: 6];
+                        pending_evn[slot * 24 +: 24] <= pending_evn[slot * 24 + 24 +: 24];
                     end
                 end
             end else begin : g_last
-                always @(posedge clk) begin
-                    if (load) begin
-                        pending_desc[slot] <= insert_desc;
-                        pending_evn[slot]  <= insert_evn;
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        pending_desc[slot * 6 +: 6]  <= 6'd0;
+                        pending_evn[slot * 24 +: 24] <= 24'd0;
+                    end else if (load) begin
+                        pending_desc[slot * 6 +: 6]  <= insert_desc;
+                        pending_evn[slot * 24 +: 24] <= insert_evn;
                     end
                 end
             end
