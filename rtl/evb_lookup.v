@@ -137,9 +137,12 @@ module evb_lookup (
     reg          bucket_write_valid;
     reg  [7:0]   bucket_write_hash;
     reg  [5:0]   bucket_write_head;
-    reg          writeback_valid;
-    reg  [5:0]   writeback_desc;
-    reg  [23:0]  writeback_evn;
+    reg  [2:0]   writeback_queued;
+    reg  [17:0]  writeback_queue_desc;
+    reg  [71:0]  writeback_queue_evn;
+    wire         writeback_valid = writeback_queued[0];
+    wire [5:0]   writeback_desc  = writeback_queue_desc[5:0];
+    wire [23:0]  writeback_evn   = writeback_queue_evn[23:0];
 
     // pipeline stages, which never hold
     reg          l1_valid;
@@ -338,9 +341,7 @@ module evb_lookup (
 
     wire         fc_idle           = !fc_load && !fc_valid;
     wire         writeback_go;
-    wire         writeback_full    = writeback_valid && !writeback_go;
-    // One write-back entry, so a second insert while it waits is turned away
-    wire         insert_ok         = alloc_valid && !writeback_full;
+    wire         insert_ok         = alloc_valid;
 
     wire         absent            = !hit;
     wire         new_event         = absent && after_frontier;
@@ -559,7 +560,18 @@ module evb_lookup (
         end
     end
 
-    // L3: row read issued in L2, with the write-back entry forwarded
+    // L3: row read issued in L2, with a waiting write-back row forwarded
+    wire [2:0]   writeback_hits;
+    wire [2:0]   writeback_matches;
+
+    genvar w;
+    generate
+        for (w = 0; w < 3; w = w + 1) begin : g_writeback_forward
+            assign writeback_hits[w]    = writeback_queued[w] && (writeback_queue_desc[w * 6 +: 6] == l2_addr);
+            assign writeback_matches[w] = (writeback_queue_evn[w * 24 +: 24] == l2_evn);
+        end
+    endgenerate
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             l3_valid             <= 1'b0;
@@ -596,8 +608,8 @@ module evb_lookup (
             l3_addr_valid        <= read_desc_valid;
             l3_link_valid        <= read_link_valid;
             l3_link              <= read_link;
-            l3_writeback_hit     <= writeback_valid && (l2_addr == writeback_desc);
-            l3_writeback_match   <= (writeback_evn == l2_evn);
+            l3_writeback_hit     <= |writeback_hits;
+            l3_writeback_match   <= |(writeback_hits & writeback_matches);
             l3_walk_seen         <= l2_walk_seen;
         end
     end
@@ -730,16 +742,13 @@ module evb_lookup (
         end
     end
 
-    // bucket valid bits, bucket write and row write-back
+    // bucket valid bits and bucket write
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bucket_valid       <= 256'd0;
             bucket_write_valid <= 1'b0;
             bucket_write_hash  <= 8'd0;
             bucket_write_head  <= 6'd0;
-            writeback_valid    <= 1'b0;
-            writeback_desc     <= 6'd0;
-            writeback_evn      <= 24'd0;
         end else begin
             if (insert_now)
                 bucket_valid[dec_hash] <= 1'b1;
@@ -749,16 +758,51 @@ module evb_lookup (
             bucket_write_valid <= insert_now || (head_unlink && free_link_valid);
             bucket_write_hash  <= change_hash;
             bucket_write_head  <= change_head;
-
-            if (insert_now) begin
-                writeback_valid <= 1'b1;
-                writeback_desc  <= alloc_desc;
-                writeback_evn   <= dec_evn;
-            end else if (writeback_go) begin
-                writeback_valid <= 1'b0;
-            end
         end
     end
+
+    // Row write-back queue, oldest in entry 0. An insert's bucket write keeps
+    // L0 from granting in the next cycle, so L2 is empty three cycles after
+    // each insert and the oldest row goes then at the latest. At most the
+    // rows of the last three inserts wait, and no insert is turned away.
+    wire [2:0]   writeback_kept = writeback_go ? {1'b0, writeback_queued[2:1]} : writeback_queued;
+    wire [2:0]   writeback_load = {3{insert_now}} & ~writeback_kept & {writeback_kept[1:0], 1'b1};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            writeback_queued <= 3'd0;
+        else
+            writeback_queued <= writeback_kept | writeback_load;
+    end
+
+    generate
+        for (w = 0; w < 3; w = w + 1) begin : g_writeback
+            if (w < 2) begin : g_shift
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        writeback_queue_desc[w * 6 +: 6]  <= 6'd0;
+                        writeback_queue_evn[w * 24 +: 24] <= 24'd0;
+                    end else if (writeback_load[w]) begin
+                        writeback_queue_desc[w * 6 +: 6]  <= alloc_desc;
+                        writeback_queue_evn[w * 24 +: 24] <= dec_evn;
+                    end else if (writeback_go) begin
+                        writeback_queue_desc[w * 6 +: 6]  <= writeback_queue_desc[w * 6 + 6 +: 6];
+                        writeback_queue_evn[w * 24 +: 24] <= writeback_queue_evn[w * 24 + 24 +: 24];
+                    end
+                end
+            end else begin : g_last
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        writeback_queue_desc[w * 6 +: 6]  <= 6'd0;
+                        writeback_queue_evn[w * 24 +: 24] <= 24'd0;
+                    end else if (writeback_load[w]) begin
+                        writeback_queue_desc[w * 6 +: 6]  <= alloc_desc;
+                        writeback_queue_evn[w * 24 +: 24] <= dec_evn;
+                    end
+                end
+            end
+        end
+    endgenerate
 
     // abort register
     wire abort_leaves = abort_decide && !abort_retry;
@@ -1002,11 +1046,11 @@ module evb_lookup (
     wire       route_end    = route_valid && (route_kind != ROUTE_RETRY);
     wire       route_retry  = route_valid && (route_kind == ROUTE_RETRY);
 
-    reg         route_alone;
-    reg  [7:0]  timing_started;
-    reg  [7:0]  timing_alone;
-    reg  [7:0]  timing_retried;
-    reg  [15:0] timing_count [0:7];
+    reg          route_alone;
+    reg  [7:0]   timing_started;
+    reg  [7:0]   timing_alone;
+    reg  [7:0]   timing_retried;
+    reg  [127:0] timing_count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -1029,12 +1073,12 @@ module evb_lookup (
                     timing_started[t] <= 1'b0;
                     timing_alone[t]   <= 1'b0;
                     timing_retried[t] <= 1'b0;
-                    timing_count[t]   <= 16'd0;
+                    timing_count[t * 16 +: 16] <= 16'd0;
                 end else begin
                     if (granted && !timing_started[t]) begin
                         timing_started[t] <= 1'b1;
                         timing_alone[t]   <= 1'b1;
-                        timing_count[t]   <= 16'd1;
+                        timing_count[t * 16 +: 16] <= 16'd1;
                     end else begin
                         if (routed && route_end)
                             timing_started[t] <= 1'b0;
@@ -1042,8 +1086,8 @@ module evb_lookup (
                             timing_started[t] <= 1'b0;
                         if (routed && !route_alone)
                             timing_alone[t] <= 1'b0;
-                        if (timing_started[t] && (timing_count[t] != 16'hFFFF))
-                            timing_count[t] <= timing_count[t] + 16'd1;
+                        if (timing_started[t] && (timing_count[t * 16 +: 16] != 16'hFFFF))
+                            timing_count[t * 16 +: 16] <= timing_count[t * 16 +: 16] + 16'd1;
                     end
 
                     if (granted)
@@ -1077,7 +1121,7 @@ module evb_lookup (
             cnt_drop         <= (drop_total != 3'd0);
             drop_backlog     <= (drop_total == 3'd0) ? 3'd0 : drop_total - 3'd1;
             decision_valid   <= route_end && timing_started[route_port] && timing_alone[route_port] && route_alone;
-            decision_cycles  <= timing_count[route_port];
+            decision_cycles  <= timing_count[route_port * 16 +: 16];
             free_descriptors <= free_descriptors_sum;
         end
     end
@@ -1231,8 +1275,10 @@ module evb_lookup (
             assert (!(ap_valid && !desc_valid[ap_desc]));
             assert (!(ap_valid && count_zero[ap_desc] && !(count_up_now && (hit_desc == ap_desc))));
             assert (!(insert_now && (desc_valid[alloc_desc] || desc_held[alloc_desc])));
-            assert (!(insert_now && writeback_full));
-            assert (!(free_fire && writeback_valid && (free_desc == writeback_desc)));
+            assert (!(insert_now && (writeback_kept == 3'b111)));
+            assert (!(free_fire && writeback_queued[0] && (free_desc == writeback_queue_desc[0 +: 6])));
+            assert (!(free_fire && writeback_queued[1] && (free_desc == writeback_queue_desc[6 +: 6])));
+            assert (!(free_fire && writeback_queued[2] && (free_desc == writeback_queue_desc[12 +: 6])));
             assert (!(free_ready && !free_candidate[free_desc]));
             assert (!(desc_enable && !desc_write && writeback_valid && !l2_read));
             assert ((predecessor & (predecessor - 64'd1)) == 64'd0);
