@@ -8,7 +8,9 @@ in the plan, and so in the specification. A second reading of the plan gave
 the cases N1 to N6, and the Murphi models gave M1 to M7 and L1 to L4 as the
 specification grew. A reading of the specification of the four-bank design,
 after the RTL freeze, gave C1 to C5; each was worked through the RTL before
-anything was changed. The last column names the bench run
+anything was changed. Cases worked through the RTL of the laid-out block gave
+D1 to D5, and the changes they led to were read again against the
+architecture before they were made. The last column names the bench run
 (``+test=NAME`` of the testbench) or the run that covers the finding.
 
 Findings of the plan review
@@ -339,3 +341,74 @@ Reading of the changed architecture
        keep them whole, but changes the ports, the lookup and the stream.
      - ``races`` (a straggler stopped after 20 beats; the event behind it is
        sent)
+
+Cases worked through the laid-out RTL
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Port 2 stops inside a direct straggler of event B. Port 3's late
+       fragment of B is told to retry for as long as port 2 holds the path,
+       its FIFO fills, and events B+1 to B+30 leave on their timeouts
+       without port 3. No orphan waits, so the cut of C5 never comes.
+     - serious
+     - Every straggler is written into the buffer and, once its last word is
+       in, leaves from the orphan queue as a whole packet. The direct path,
+       its claim and retry, the cut and the truncation word are gone, so any
+       number of ports can have a straggler in progress. This replaces the
+       fix of C5.
+     - ``straggler_stop``; ``races``; Murphi ``messages`` (orphan pages)
+   * - D2
+     - Sources 4 to 7 stop for 2,000 link cycles with a trigger every 15
+       link cycles, then send at full rate. Their fragments are direct
+       stragglers that pass one at a time, at 0.558 beats a link cycle
+       against the 0.600 that the trigger needs, so they never catch up and
+       every later event leaves without them.
+     - serious
+     - As D1: stragglers are stored at the sources' rate and read out at up
+       to one word a cycle, taking turns with the event stream.
+     - ``catch_up`` (four late sources at 60% of their rate, then seven at
+       50%)
+   * - D3
+     - With ``TIMEOUT`` 64, an abort of event B+5, which no source has
+       reached, leaves a marker that is retired at once and moves the
+       frontier to B+5. B+2 to B+4, sent 500 cycles later, are stragglers and
+       are never built.
+     - serious
+     - An aborted event or marker at the head retires only once its timeout
+       from insertion has expired, as an open event is released. The
+       scanner marks aborted descriptors too, and a flag of their own marks
+       them retired.
+     - ``abort_wait``; ``aborts``
+   * - D4
+     - ``core_rst_n`` falls 100 ps after a rising edge of ``axil_clk``. The
+       synchronized reset clears the divider at once, so ``reg_clk`` and
+       ``axil_clk`` have a high phase of 0.1 ns, and a write held in that
+       cycle can clear its address and data without an answer.
+     - serious
+     - The divider has no reset. It is stopped through a two-flop
+       synchronizer of ``core_rst_n``, so ``reg_clk`` stops low after a full
+       high phase and starts again with full phases.
+     - ``register_clock``; ``resets_core``
+   * - D5
+     - Port 1 inserts event 217 before the tail, which opens an order walk
+       of 122 cycles, and port 2 sends event 300, alone in its bucket, in the
+       same link cycle. Port 2's header is told to retry at L4 and gets its
+       route 131 cycles after its grant, while ``DECISION_MAX`` reads the
+       constant 5.
+     - serious
+     - An insert during a walk gets its descriptor, bucket entry and route at
+       once, and only its order-list link waits in a queue of five, with no
+       release while a link waits. The row write-back is a queue of three.
+       ``DECISION_MAX`` is measured from a header's first grant to the route
+       that ends its lookup.
+     - ``decision``; ``capacity`` (a header that waits for a descriptor);
+       Murphi ``lookup``
