@@ -169,6 +169,8 @@ module evb_buffer (
     wire [8:0]  orphan_first;
     wire [8:0]  orphan_last;
     wire [5:0]  orphan_pages;
+    wire [1:0]  orphan_words;
+    wire [1:0]  orphan_beats;
     wire        orphan_full;
     wire        orphan_almost_full;
     wire        orphan_third;
@@ -233,6 +235,8 @@ module evb_buffer (
         .orphan_first(orphan_first),
         .orphan_last(orphan_last),
         .orphan_pages(orphan_pages),
+        .orphan_words(orphan_words),
+        .orphan_beats(orphan_beats),
         .cnt_word_written(cnt_word_written)
     );
 
@@ -273,6 +277,8 @@ module evb_buffer (
         .orphan_first(orphan_first),
         .orphan_last(orphan_last),
         .orphan_pages(orphan_pages),
+        .orphan_words(orphan_words),
+        .orphan_beats(orphan_beats),
         .orphan_third(orphan_third),
         .orphan_full(orphan_full),
         .orphan_almost_full(orphan_almost_full),

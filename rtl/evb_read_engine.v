@@ -31,6 +31,8 @@ module evb_read_engine (
     input  wire [8:0]   orphan_first,
     input  wire [8:0]   orphan_last,
     input  wire [5:0]   orphan_pages,
+    input  wire [1:0]   orphan_words,
+    input  wire [1:0]   orphan_beats,
     output wire         orphan_third,
     output wire         orphan_full,
     output wire         orphan_almost_full,
@@ -111,6 +113,8 @@ module evb_read_engine (
         .chain_tail(rl_tail),
         .chain_pages(rl_pages),
         .chain_payload({rl_desc, rl_timeout, rl_enable, rl_mask, rl_evn}),
+        .chain_words(2'd0),
+        .chain_beats(2'd0),
         .fetch_request(fetch_event_request),
         .fetch_page(fetch_event_page),
         .fetch_grant(fetch_event_grant),
@@ -153,7 +157,7 @@ module evb_read_engine (
     wire [7:0]   orphan_held;
     /* verilator lint_on UNUSEDSIGNAL */
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [191:0] orphan_entries;
+    wire [223:0] orphan_entries;
     /* verilator lint_on UNUSEDSIGNAL */
     wire         orphan_chain_ready;
     wire         orphan_valid;
@@ -167,7 +171,7 @@ module evb_read_engine (
     wire         orphan_done_ready = ~orphan_done_splice | splice_orphan_ready;
 
     evb_buffer_fifo #(
-        .WIDTH(24),
+        .WIDTH(28),
         .DEPTH(8),
         .GATED(0)
     ) u_orphan_queue (
@@ -175,7 +179,7 @@ module evb_read_engine (
         .rst_n(rst_n),
         .scan_en(scan_en),
         .push(orphan_push),
-        .push_data({orphan_first, orphan_last, orphan_pages}),
+        .push_data({orphan_first, orphan_last, orphan_pages, orphan_words, orphan_beats}),
         .pop(orphan_held[0] & orphan_chain_ready),
         .valid(orphan_held),
         .entries(orphan_entries)
@@ -188,16 +192,19 @@ module evb_read_engine (
     /* verilator lint_off PINCONNECTEMPTY */
     evb_read_walk #(
         .PAYLOAD(1),
-        .HEADER(0)
+        .HEADER(0),
+        .KNOWN_TAIL(1)
     ) u_orphan_walk (
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
         .chain_valid(orphan_held[0]),
         .chain_ready(orphan_chain_ready),
-        .chain_head(orphan_entries[23:15]),
-        .chain_tail(orphan_entries[14:6]),
-        .chain_pages({4'd0, orphan_entries[5:0]}),
+        .chain_head(orphan_entries[27:19]),
+        .chain_tail(orphan_entries[18:10]),
+        .chain_pages({4'd0, orphan_entries[9:4]}),
+        .chain_words(orphan_entries[3:2]),
+        .chain_beats(orphan_entries[1:0]),
         .chain_payload(1'b0),
         .fetch_request(fetch_orphan_request),
         .fetch_page(fetch_orphan_page),

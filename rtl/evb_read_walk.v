@@ -6,10 +6,12 @@
 // issues one word read a cycle from the oldest fetched page, and hands the
 // chain back for splicing once its last word has been issued. With HEADER
 // set, every chain starts with a header slot, and a chain without pages is
-// only a header.
+// only a header. With KNOWN_TAIL set, a chain of one page comes with its word
+// and beat counts and is placed among the fetched pages without a link read.
 module evb_read_walk #(
     parameter PAYLOAD = 1,
-    parameter HEADER = 0
+    parameter HEADER = 0,
+    parameter KNOWN_TAIL = 0
 ) (
     input  wire               clk,
     input  wire               rst_n,
@@ -22,6 +24,8 @@ module evb_read_walk #(
     input  wire [8:0]         chain_tail,
     input  wire [9:0]         chain_pages,
     input  wire [PAYLOAD-1:0] chain_payload,
+    input  wire [1:0]         chain_words,
+    input  wire [1:0]         chain_beats,
 
     // link reads
     output wire               fetch_request,
@@ -58,6 +62,7 @@ module evb_read_walk #(
     reg [8:0]         chain0_tail;
     reg [9:0]         chain0_pages;
     reg [PAYLOAD-1:0] chain0_payload;
+    reg [3:0]         chain0_count;
     reg               chain0_started;
     reg               chain0_header;
     reg               chain1_valid;
@@ -65,6 +70,7 @@ module evb_read_walk #(
     reg [8:0]         chain1_tail;
     reg [9:0]         chain1_pages;
     reg [PAYLOAD-1:0] chain1_payload;
+    reg [3:0]         chain1_count;
     reg               chain1_started;
 
     wire chain0_empty = (chain0_pages == 10'd0);
@@ -93,9 +99,16 @@ module evb_read_walk #(
     wire        follow = landing_valid & ~landing_last;
     wire [1:0]  page_count = {1'b0, page_held[0]} + {1'b0, page_held[1]} + {1'b0, page_held[2]};
     wire [2:0]  ahead = {1'b0, page_count} + {2'b0, issued_valid} + {2'b0, landing_valid};
-    wire        start0 = ~fetch_active & chain0_valid & ~chain0_started & ~chain0_empty;
+    // A page is placed only while no link read is in flight, so the pages
+    // keep their chain order.
+    wire        single0 = (KNOWN_TAIL != 0) & (chain0_pages == 10'd1);
+    wire        single1 = (KNOWN_TAIL != 0) & (chain1_pages == 10'd1);
+    wire        quiet = ~issued_valid & ~landing_valid & (page_count < 2'd3);
+    wire        start0 = ~fetch_active & chain0_valid & ~chain0_started & ~chain0_empty & (~single0 | quiet);
     wire        start1 = ~fetch_active & ~start0 & chain1_valid & ~chain1_started & ~chain1_empty
-                         & (chain0_started | chain0_empty);
+                         & (chain0_started | chain0_empty) & (~single1 | quiet);
+    wire        place = (start0 & single0) | (start1 & single1);
+    wire        fetch_start = (start0 | start1) & ~place;
 
     assign fetch_request = fetch_active & (fetch_known | follow) & (ahead < 3'd3);
     assign fetch_page = fetch_known ? fetch_addr : fetch_data[8:0];
@@ -124,7 +137,7 @@ module evb_read_walk #(
             landing_page <= issued_page;
             landing_last <= issued_last;
 
-            if (start0 | start1) begin
+            if (fetch_start) begin
                 fetch_active <= 1'b1;
                 fetch_known <= 1'b1;
                 fetch_addr <= start0 ? chain0_head : chain1_head;
@@ -143,6 +156,8 @@ module evb_read_walk #(
 
     // fetched pages: page, words, beats, end of fragment, end of chain
     wire        page_pop;
+    wire [8:0]  place_page = start0 ? chain0_head : chain1_head;
+    wire [3:0]  place_count = start0 ? chain0_count : chain1_count;
     wire [14:0] page_head = page_entries[14:0];
     wire [8:0]  head_page = page_head[14:6];
     wire [1:0]  head_words = page_head[5:4];
@@ -158,8 +173,9 @@ module evb_read_walk #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .push(landing_valid),
-        .push_data({landing_page, fetch_data[11:10], fetch_data[13:12], fetch_data[9], landing_last}),
+        .push(landing_valid | place),
+        .push_data(place ? {place_page, place_count, 2'b11}
+                         : {landing_page, fetch_data[11:10], fetch_data[13:12], fetch_data[9], landing_last}),
         .pop(page_pop),
         .valid(page_held),
         .entries(page_entries)
@@ -207,6 +223,7 @@ module evb_read_walk #(
             chain0_tail <= 9'd0;
             chain0_pages <= 10'd0;
             chain0_payload <= {PAYLOAD{1'b0}};
+            chain0_count <= 4'd0;
             chain0_started <= 1'b0;
             chain0_header <= 1'b0;
             chain1_valid <= 1'b0;
@@ -214,6 +231,7 @@ module evb_read_walk #(
             chain1_tail <= 9'd0;
             chain1_pages <= 10'd0;
             chain1_payload <= {PAYLOAD{1'b0}};
+            chain1_count <= 4'd0;
             chain1_started <= 1'b0;
         end else if (chain_pop) begin
             chain0_valid <= chain1_valid | chain_push;
@@ -223,12 +241,14 @@ module evb_read_walk #(
                 chain0_tail <= chain1_tail;
                 chain0_pages <= chain1_pages;
                 chain0_payload <= chain1_payload;
+                chain0_count <= chain1_count;
                 chain0_started <= chain1_started | start1;
             end else begin
                 chain0_head <= chain_head;
                 chain0_tail <= chain_tail;
                 chain0_pages <= chain_pages;
                 chain0_payload <= chain_payload;
+                chain0_count <= {chain_words, chain_beats};
                 chain0_started <= 1'b0;
             end
             chain1_valid <= 1'b0;
@@ -248,6 +268,7 @@ module evb_read_walk #(
                 chain0_tail <= chain_tail;
                 chain0_pages <= chain_pages;
                 chain0_payload <= chain_payload;
+                chain0_count <= {chain_words, chain_beats};
                 chain0_started <= 1'b0;
                 chain0_header <= 1'b0;
             end else if (chain_push) begin
@@ -256,6 +277,7 @@ module evb_read_walk #(
                 chain1_tail <= chain_tail;
                 chain1_pages <= chain_pages;
                 chain1_payload <= chain_payload;
+                chain1_count <= {chain_words, chain_beats};
                 chain1_started <= 1'b0;
             end
         end

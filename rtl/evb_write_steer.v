@@ -10,7 +10,9 @@
 // registers, and the lookup's answer decides the last page's link entry and
 // where the pages go (chain, orphan queue or free list). A straggler's pages
 // go to the orphan queue, or to the free list if it was cancelled, and its
-// append never reaches the lookup.
+// append never reaches the lookup. An orphan or straggler of one page gets no
+// link entry, because the orphan walk takes its word and beat counts from the
+// orphan queue.
 module evb_write_steer (
     input  wire        clk,
     input  wire        rst_n,
@@ -83,6 +85,8 @@ module evb_write_steer (
     output wire [8:0]  orphan_first,
     output wire [8:0]  orphan_last,
     output wire [5:0]  orphan_pages,
+    output wire [1:0]  orphan_words,
+    output wire [1:0]  orphan_beats,
 
     output wire        cnt_word_written
 );
@@ -303,17 +307,21 @@ module evb_write_steer (
     wire       appended = append_valid & ~append_cancel;
     wire       answered = appended & ~append_straggler;
     wire [8:0] chain_next = (ap_kind == KIND_CHAIN && ap_head_valid) ? ap_head : 9'd0;
+    wire       orphaned = appended & (append_straggler | (ap_kind == KIND_ORPHAN));
+    wire       placed = orphaned & (append_pages == 6'd1);
 
     // at most one of the two link writes exists in a cycle
-    assign link_push = full_link_valid | appended;
+    assign link_push = full_link_valid | (appended & ~placed);
     assign link_page = full_link_valid ? full_link_page : append_last;
     assign link_data = full_link_valid ? {2'b00, 2'b11, 2'b11, 1'b0, full_link_next}
                                        : {2'b00, append_beats, append_words, 1'b1, chain_next};
 
-    assign orphan_push = appended & (append_straggler | (ap_kind == KIND_ORPHAN));
+    assign orphan_push = orphaned;
     assign orphan_first = append_first;
     assign orphan_last = append_last;
     assign orphan_pages = append_pages;
+    assign orphan_words = append_words;
+    assign orphan_beats = append_beats;
 
     assign splice_push = append_cancel ? (append_valid & (append_pages != 6'd0)) : (answered & ap_kind[1]);
     assign splice_first = append_first;
