@@ -314,10 +314,8 @@ low for at least five ``link_clk`` cycles.
    * - ``link_rst_n``
      - ``link_clk``
      - Every ``src_tready`` is low and the source FIFOs are empty. A fragment
-       being received is dropped whole. A direct straggler that it cut is
-       closed on the straggler stream by a truncation word (``strag_tkeep``
-       0x00, ``strag_tuser`` and ``strag_tlast`` 1). Stored events and the
-       event stream go on.
+       being received is dropped whole, a straggler included, and nothing of
+       it is sent. Stored events and both streams go on.
      - The sources accept beats again within 20 ``link_clk`` and 20
        ``core_clk`` cycles, whichever is later.
    * - ``axil_rst_n``
@@ -358,20 +356,23 @@ four bank strips on Metal5.
 Straggler stream backpressure
 -----------------------------
 
-The straggler consumer should not hold ``strag_tready`` low for long. Fragments
-that complete after their event has left (orphans) wait for the straggler
-stream, eight in a queue and two more in the read engine. Once eight wait in
-the queue, the block stops writing data from all eight sources: their
-``src_tready`` goes low as soon as each port's FIFO is full, and events that
-time out meanwhile are sent without the fragments held up. Nothing is lost,
-and the sources go on once ``strag_tready`` rises. The event stream alone can
-be held low without this effect. The ``backpressure`` bench run shows the
-stop with sixteen orphans.
+The straggler consumer should not hold ``strag_tready`` low for long. Every
+straggler is stored in the buffer and waits for the straggler stream, eight in
+a queue and up to two more in the read engine, as do fragments that complete
+after their event has left (orphans). Once eight wait in the queue, the block
+stops writing data from all eight sources: their ``src_tready`` goes low as
+soon as each port's FIFO is full, and events that time out meanwhile are sent
+without the fragments held up. Nothing is lost, and the sources go on once
+``strag_tready`` rises. The ``backpressure`` bench run shows the stop with
+sixteen orphans.
 
-A source that stops inside a fragment that goes straight to the straggler
-stream holds that stream, and the orphans queue behind it. Once seven wait,
-the block closes that fragment with a truncation word and drops the rest of
-it, so a stopped source never stops the other sources or the event stream.
+The event consumer should not hold ``evt_tready`` low for long either. No
+event is released while it is low, so the buffer fills with the fragments of
+waiting events, and once it is full the sources stop in the same way until
+events leave.
+
+A source that stops inside a straggler holds only its own port and the pages
+it has written, so it never stops the other sources or either stream.
 
 Measured latencies and throughput
 ---------------------------------

@@ -105,7 +105,7 @@ little-endian (bit 0 is the least significant).
      - out
      - 1
      - ``core_clk``
-     - truncation word
+     - always 0, the twin of ``evt_tuser``
    * - ``strag_tlast``
      - out
      - 1
@@ -284,9 +284,9 @@ for it.
 Straggler stream
 ----------------
 
-One packet on the straggler stream is one fragment, word 0 first, with the
-same ``strag_tkeep`` rule as the fragments on the event stream and
-``strag_tlast`` on its last word. ``strag_tuser`` is 0 on these words.
+One packet on the straggler stream is one whole fragment, word 0 first, with
+the same ``strag_tkeep`` rule as the fragments on the event stream and
+``strag_tlast`` on its last word. ``strag_tuser`` is always 0.
 ``strag_tlast`` is 0 whenever ``strag_tvalid`` is low.
 
 A fragment goes to the straggler stream when
@@ -294,8 +294,12 @@ A fragment goes to the straggler stream when
 - its header arrives while its event is absent and its number is not after the
   frontier, or while its event is being released, or
 - it was in flight (its header decided, its last word not yet written) when its
-  event was released. Such an orphaned fragment is sent when its last word has
-  been written.
+  event was released (an orphan).
+
+Either kind is stored in the buffer and sent once its last word has been
+written. Straggler packets leave in the order in which their last words were
+written. Any number of sources can be inside a straggler at once, and a source
+that stops inside one holds up no other source and neither stream.
 
 The frontier is the number of the last released event. After a core reset it
 is unset until the block takes its first fragment header or abort, which sets
@@ -303,36 +307,28 @@ it to one before its own number, whatever that header or abort then does. So an
 event before that first one is a straggler too. An abort marker that is
 retired at the head of the order moves the frontier as a release does.
 
-A straggler fragment that a link reset cuts short, after some of its words
-have left, is closed by a truncation word: ``strag_tdata`` 0, ``strag_tkeep``
-0x00, ``strag_tuser`` 1 and ``strag_tlast`` 1. A consumer discards the packet
-that ends with it. If the reset comes before any word of the fragment has
-left, the truncation word is sent alone.
+A straggler that a link reset cuts short is cancelled. The words written so
+far are freed, nothing of it is sent, and it counts once in
+``FRAGMENTS_DROPPED``.
 
-A stream whose ``tready`` is held low stops only itself and, for direct
-stragglers, the source port whose fragment it carries, with one exception.
-Orphaned fragments wait for the straggler stream in a queue of eight
-fragments, besides at most two that the read engine has already taken. Once
-eight wait in that queue, a straggler stream held low also stops the buffer:
+A stream whose ``tready`` is held low stops only itself at first. Its
+fragments wait in the buffer, and the source ports go on writing until the
+buffer or a queue is full:
 
-- No source port gets another word into the buffer. Each port goes on taking
-  beats until its FIFO and packer are full, and then holds ``src_tready`` low.
-- The event stream still sends every event released so far, and timeouts go
-  on releasing events. An event that times out then is sent without the
-  fragments that could not be written, and those leave later on the straggler
-  stream.
-- Nothing is lost. Once ``strag_tready`` rises, the orphans leave in order and
-  the ports go on.
+- Straggler stream. Stragglers and orphans wait in a queue of eight
+  fragments, besides at most two that the read engine has already taken. Once
+  eight wait in that queue, no source port gets another word into the buffer.
+  Each port goes on taking beats until its FIFO and packer are full, and then
+  holds ``src_tready`` low. The event stream still sends every event released
+  so far, and timeouts go on releasing events. An event that times out then is
+  sent without the fragments that could not be written, and those leave later
+  on the straggler stream.
+- Event stream. An event stream held low releases nothing, so the pages of
+  its events stay in the buffer. Once the buffer is full, the source ports
+  hold ``src_tready`` low too, until events leave.
 
-A straggler that is not an orphan goes out as it arrives and keeps the
-stream from its first word to its last, so orphaned fragments wait behind it
-however slowly its source sends. A truncation word also closes such a
-straggler when the orphans waiting behind it are about to stop the writes
-into the buffer (the specification, section Release sequencer, gives the
-count), and the rest of the fragment is dropped. A source that stops inside a
-straggler therefore never stops the event stream. The fragment counts once in
-``FRAGMENTS_DROPPED`` and its packet once in ``STRAGGLERS_SENT``, and no such
-straggler starts while that many orphans wait.
+Nothing is lost. Once ``tready`` rises, the waiting fragments and events
+leave in order and the ports go on.
 
 Abort port
 ----------
@@ -546,9 +542,8 @@ Resets
        received whole. Configuration registers keep their values.
    * - ``link_rst_n``
      - Clears the source FIFOs and the inside-fragment state of all eight
-       ports. A fragment that was being received is dropped whole, and a
-       direct straggler that it cut is closed by a truncation word. Events
-       already stored are not touched.
+       ports. A fragment that was being received is dropped whole, a
+       straggler included. Events already stored are not touched.
    * - ``axil_rst_n``
      - Returns ``SOURCE_ENABLE`` and ``TIMEOUT`` to their reset values. The
        core uses the new values from its next event boundary. Counters are not

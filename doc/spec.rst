@@ -35,12 +35,13 @@ event's descriptor, or inserts one, and answers with one of four routes:
    * - straggler
      - the event is absent and not after the last released event, or it is
        being released
-     - sent straight to the straggler stream, never stored
+     - written to the buffer, and the pages go to the orphan queue when the
+       last word is in
    * - drop
      - the event is aborted
      - discarded and counted
    * - retry
-     - no descriptor is free, or the straggler stream is taken by another port
+     - no descriptor is free
      - kept in the port, which asks again
 
 The release sequencer watches the oldest open event. Once every enabled source
@@ -65,8 +66,8 @@ Units
        handshake, packer, header request, route handling
    * - ``evb_ingress_arbiter``
      - core
-     - one header a cycle to the lookup, one word a cycle to the buffer or the
-       straggler stream, round robin over the ports
+     - one header a cycle to the lookup, one word a cycle to the buffer,
+       round robin over the ports
    * - ``evb_lookup``
      - core
      - pipeline L0 to L4 over the bucket and descriptor tables, forwarding,
@@ -179,10 +180,10 @@ Reads have priority over writes in each bank. A write that meets a read in its
 bank waits in that bank's hold queue and is written in the next cycle the bank
 has no read, while writes to other banks go ahead. A read of an address that
 is held is served from the queue. This happens to a fragment's last word,
-which is appended in the cycle it enters the queue. An orphan can be read six
-cycles later, and a word with three others queued ahead of it, in a bank that
-the event stream reads every other cycle, is still held then (last section of
-the ``races`` bench run). The match is made in R1 on the registered
+which is appended in the cycle it enters the queue. An orphan or straggler of
+one page can be read three cycles later, and a word with three others queued
+ahead of it, in a bank that the event stream reads every other cycle, is still
+held then (last section of the ``races`` bench run). The match is made in R1 on the registered
 read address, which is safe because the read kept the bank in R0, so no entry
 it could need has drained, and no newer write to a page being read can exist.
 The plan asked for three entries. The queue has four, because a port is given
@@ -205,11 +206,9 @@ the north band, so the buffer grant does not go back to the ports in the
 cycle it is made. The arbiter keeps a one-hot copy of the stage register's
 port, and a port pops its word when it sees its bit there, one cycle after
 the grant. In that cycle the round already leaves the port out, so the word
-still at the head of its queue is never granted twice. A straggler word is
-popped in the cycle of its grant as before, because the straggler path has
-no stage register. If a link reset cuts the fragment between the grant and
-the pop, the cut has already emptied the queue, so the pop is dropped and the
-port goes on to send its cancel.
+still at the head of its queue is never granted twice. If a link reset cuts
+the fragment between the grant and the pop, the cut has already emptied the
+queue, so the pop is dropped and the port goes on to send its cancel.
 
 The stage register holds the word's port, descriptor, beats and flags, but
 not its 64 data bits. The steering takes those in the write cycle from the
@@ -247,9 +246,12 @@ queue is empty, so that no page is popped before its link entry is written.
 A release or orphan walk that wants a page's link entry on port B waits while
 a write to that page is still in the queue, the cycle of the write included.
 This matters for the last page of a fragment, whose entry is queued at the
-append: an orphan walk asks for it three cycles later, and behind pops the
+append: a release walk can ask for it a few cycles later, and behind pops the
 write can wait longer than that. The check also keeps a walk's read and a
-queued write of one address out of the same cycle.
+queued write of one address out of the same cycle. The last page of an orphan
+or straggler of one page gets no entry at all. Its word and beat counts travel
+in the orphan queue and the orphan walk never reads its entry, so no write to
+it can still be queued when it is freed.
 
 Freed pages are spliced at the tail of the free list by one write on port B
 (the old tail's next field gets the first freed page), after the last read of
@@ -620,26 +622,21 @@ whatever ``TIMEOUT`` holds.
 Fragments still in flight when their event is released are orphaned. When
 such a fragment's last word is in, the append sends its pages to the read
 engine's orphan queue, which reads them onto the straggler stream and then
-frees them. The queue holds eight fragments, and the orphan walk takes two
-more. While the queue is full, or holds seven and a word in hand could add an
-orphan, the write steering takes no words from any port. A straggler stream
-held low behind more than eight waiting orphans therefore stops every source
-port, as the interface document states. The ``backpressure`` run holds sixteen
-orphans that way and checks that no source beat is taken for 100 link cycles.
-A releasing descriptor is freed when its chain has been read and its count is
-zero.
+frees them. A straggler is written into the buffer like any other fragment,
+and when its last word is in, the write steering sends its pages to the same
+queue itself. Its append never reaches the lookup, because no descriptor
+counts it. Straggler packets therefore leave whole, in the order in which
+their last words were written. Any number of ports can have a straggler in
+progress at once, so a source that stops inside one holds only its own port
+and the pages written so far.
 
-A direct straggler keeps the stream until its last word, so orphans also
-wait behind it, for as long as its source takes: up to 2,820 cycles for 960
-beats at the link rate, and without bound if the source stops inside the
-fragment. So that a late source never stalls the event stream this way, the
-stream closes a direct straggler with a truncation word once the orphan queue
-holds seven fragments, the count at which the writes can begin to stop, and
-hands the stream to the orphans. The port drops the rest of that fragment and counts it
-in ``FRAGMENTS_DROPPED``, and the path is free for the next straggler at once.
-No direct straggler starts while the queue is that full. While
-``strag_tready`` is held low the truncation word cannot be sent either, so
-the limit above still holds for back-pressure.
+The queue holds eight fragments, and the orphan walk takes two more. While
+the queue is full, or holds seven and a word in hand could add one, the write
+steering takes no words from any port. A straggler stream held low behind more
+than eight waiting fragments therefore stops every source port, as the
+interface document states. The ``backpressure`` run holds sixteen orphans that
+way and checks that no source beat is taken for 100 link cycles. A releasing
+descriptor is freed when its chain has been read and its count is zero.
 
 Aborts
 ------
@@ -668,13 +665,15 @@ finished-chain register has been taken by the splice side; it never looks at
 the splice side's ready bit in the same cycle, because that bit follows the
 cycle's appends.
 
-The straggler stream merges direct stragglers from the ports and orphans read
-from the buffer, a whole packet at a time. Only one port at a time can hold
-the direct straggler path. The lookup claims it at L4 for a straggler route
-and the path is freed by the fragment's last word, by its truncation word, or
-when the stream closes the fragment for the orphans (see Release sequencer).
-The stream then pushes the truncation word itself and takes no more words of
-that port, and ``strag_cut`` tells the port a cycle later to drop the rest.
+The straggler stream carries only what the orphan walk reads, one fragment
+after the other. Each orphan queue entry also holds the word and beat counts
+of the fragment's last page, so the walk puts a one-page fragment among its
+fetched pages without a link read, as soon as no read is in flight. The words
+of consecutive one-page fragments then follow each other without a gap, and
+port B sees only their splices. Eight late sources sending 6-beat stragglers
+at the full rate offer a fragment of two words every 2.2 cycles, and the walk
+takes them at that rate. A fragment of more pages is walked as on the event
+stream, with a link read a page.
 
 Source ports
 ------------
@@ -719,13 +718,13 @@ rule.
 The packer reads one beat a cycle, builds words, puts the port number into
 word 0, and sends the event number to the arbiter once beat 1 is in. Its words
 wait in a queue of two words until the route is known. A port asks for the
-next fragment's route once the previous fragment's last word has left. On the
-buffer route that word leaves one cycle after its grant, and the port then
-asks at once, so on both routes the request comes two cycles after the last
-word's grant. A port that was told to retry is left out of the header round
-for three cycles. A fragment cut by a link reset is finished by the port: on the buffer route with a cancel, which frees the
-pages written so far and lowers the descriptor's count, and on the straggler
-route with a truncation word.
+next fragment's route once the previous fragment's last word has left. That
+word leaves one cycle after its grant, and the port then asks at once, so the
+request comes two cycles after the last word's grant. A port that was told to
+retry is left out of the header round for three cycles. A fragment cut by a
+link reset is finished by the port with a cancel, which frees the pages
+written so far. On the buffer route the cancel also lowers the descriptor's
+count, and a cancelled straggler is freed by the write steering alone.
 
 Resets and clocks
 -----------------
@@ -1079,28 +1078,18 @@ transfer happens in a cycle where valid and ready are both high.
      - arbiter to buffer
      - ``wr_valid``, ``wr_port[2:0]``, ``wr_desc[5:0]``, ``wr_data[63:0]``,
        ``wr_beats[1:0]`` (valid beats less one), ``wr_first``, ``wr_last``,
-       ``wr_cancel``, from the arbiter's stage register, and ``wr_data``
+       ``wr_straggler``, ``wr_cancel``, from the arbiter's stage register, and ``wr_data``
        from the staged port's queue head in the same cycle; the buffer gives
        ``wr_port_ready[7:0]``, a port's next word can be granted this cycle
        and reach the buffer in the next
-   * - straggler word
-     - arbiter to buffer
-     - ``sw_valid``, ``sw_ready``, ``sw_data[63:0]``, ``sw_beats[1:0]``,
-       ``sw_last``, ``sw_trunc``; ``sw_valid`` does not wait for
-       ``sw_ready``, and ``sw_ready`` never depends on ``sw_valid`` in the
-       same cycle
-   * - straggler path
-     - lookup and buffer
-     - ``strag_claim`` (lookup takes the direct path at L4), ``strag_busy``
-       (buffer: the path is held), ``strag_cut`` (buffer to ports: the port
-       on the straggler route drops the rest of its fragment)
    * - append
      - buffer to lookup
      - ``ap_valid``, ``ap_desc[5:0]``, ``ap_select[63:0]`` (``ap_desc``
        one-hot), ``ap_port[2:0]``, ``ap_first[8:0]``,
        ``ap_last[8:0]``, ``ap_pages[9:0]``, ``ap_cancel``; answered in the same
        cycle by ``ap_kind[1:0]`` (0 chain, 1 orphan, 2 free),
-       ``ap_head[8:0]``, ``ap_head_valid``
+       ``ap_head[8:0]``, ``ap_head_valid``; the last word or cancel of a
+       straggler makes no append
    * - release
      - lookup to buffer
      - ``rl_valid``, ``rl_ready``, ``rl_desc[5:0]``, ``rl_evn[23:0]``,
@@ -1233,13 +1222,18 @@ the commit message names it.
        RTL (``ABORTS_LATE is 1, expected 0..0``, and the fragments of event
        0x042200 sent in an event packet instead of as stragglers) and pass
        with the change.
-   * - the straggler stream closes a direct straggler with a truncation word
-       once the orphan queue holds seven fragments, starts none while it does,
-       and the port drops the rest of the fragment (``strag_cut``)
-     - design review, finding C5: a source that stopped inside a direct
-       straggler held the stream, the orphans behind it filled their queue,
-       and the writes and the event stream stopped until the source went on
-       (``races`` run, event 10000b not sent within 3000 cycles)
+   * - every straggler is written into the buffer and leaves from the orphan
+       queue as a whole fragment, and the direct straggler path, with its
+       claim, retry and truncation word, is gone. The orphan walk places a
+       fragment of one page without a link read.
+     - design review: one port held the direct path from its claim to its
+       last word and every other straggler header was told to retry, so a
+       source stopped inside a straggler held up every other late source,
+       and four sources late by 2,000 link cycles were taken at 0.558 beats a
+       link cycle against the 0.600 that their trigger needed and never
+       caught up. With the change they catch up at the full rate. Before the
+       orphan walk placed one-page fragments, it took 6-beat stragglers from
+       seven sources at 0.72 of their rate.
    * - the sequencer's copy of the timeout resets to the reset value of
        ``TIMEOUT`` (64 ticks) instead of zero
      - a failing test: zero acts as a timeout of one tick, and the scanner
