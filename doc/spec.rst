@@ -1117,7 +1117,8 @@ model covers the messages (fragments, appends, releases, timeouts, aborts,
 splices, pops) with two sources, three events, two descriptors and five
 pages, in fragments of at most two pages. It leaves out pipeline timing, the
 quarantine of freed descriptors, the link-write queue, event-number wrap, the
-direct straggler path, the source mask and timeout values, and core resets. The
+pages of stragglers (a straggler header writes nothing there), the source mask
+and timeout values, and core resets. The
 other model covers the lookup pipeline cycle by cycle with the tables, the
 walk register, the write-back register, the staged free, the quarantine and
 the stalls and bypasses stated above, at every header spacing, for three
