@@ -1282,14 +1282,16 @@ the commit message names it.
        queue as a whole fragment, and the direct straggler path, with its
        claim, retry and truncation word, is gone. The orphan walk places a
        fragment of one page without a link read.
-     - design review: one port held the direct path from its claim to its
-       last word and every other straggler header was told to retry, so a
+     - design review, findings D1 and D2: one port held the direct path from
+       its claim to its last word and every other straggler header was told
+       to retry, so a
        source stopped inside a straggler held up every other late source,
        and four sources late by 2,000 link cycles were taken at 0.558 beats a
        link cycle against the 0.600 that their trigger needed and never
        caught up. With the change they catch up at the full rate. Before the
        orphan walk placed one-page fragments, it took 6-beat stragglers from
-       seven sources at 0.72 of their rate.
+       seven sources at 0.72 of their rate. The ``straggler_stop`` and
+       ``catch_up`` runs fail on the earlier RTL and pass with the change.
    * - the sequencer's copy of the timeout resets to the reset value of
        ``TIMEOUT`` (64 ticks) instead of zero
      - a failing test: zero acts as a timeout of one tick, and the scanner
@@ -1324,13 +1326,6 @@ the commit message names it.
        ``free_pick`` through the 64-way select of the bucket hashes into
        ``free_hash`` (-1.54 ns with placement wires, -9.74 ns in the stage's
        own report, where one AND-OR cell of the select drove 0.51 pF)
-   * - every straggler is written into the buffer and leaves from the orphan
-       queue as a whole packet; the direct straggler path, its claim, retry
-       and cut, and the truncation word are removed
-     - design review, findings D1 and D2: a source stopped inside a direct
-       straggler held up every other late source, and late sources that
-       caught up after a stop never did. The ``straggler_stop`` and
-       ``catch_up`` runs fail on the earlier RTL and pass with the change.
    * - an aborted event or marker at the head retires only once its timeout
        has expired
      - design review, finding D3: the events before an aborted one that no
