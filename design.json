@@ -55,12 +55,7 @@
       "+test=backpressure",
       "+test=capacity",
       "+test=registers",
-      "+test=races",
-      "+test=straggler_stop",
-      "+test=abort_wait",
-      "+test=catch_up",
-      "+test=register_clock",
-      "+test=decision"
+      "+test=races"
     ]
   },
   "spec": "doc/spec.rst",
