@@ -365,7 +365,8 @@ Cases worked through the laid-out RTL
        its claim and retry, the cut and the truncation word are gone, so any
        number of ports can have a straggler in progress. This replaces the
        fix of C5.
-     - ``straggler_stop``; ``races``; Murphi ``messages`` (orphan pages)
+     - ``backpressure`` (a source stopped inside a straggler); ``races``;
+       Murphi ``messages`` (orphan pages)
    * - D2
      - Sources 4 to 7 stop for 2,000 link cycles with a trigger every 15
        link cycles, then send at full rate. Their fragments are direct
@@ -375,7 +376,7 @@ Cases worked through the laid-out RTL
      - serious
      - As D1: stragglers are stored at the sources' rate and read out at up
        to one word a cycle, taking turns with the event stream.
-     - ``catch_up`` (four late sources at 60% of their rate, then seven at
+     - ``timeouts`` (four late sources at 60% of their rate, then seven at
        50%)
    * - D3
      - With ``TIMEOUT`` 64, an abort of event B+5, which no source has
@@ -387,7 +388,7 @@ Cases worked through the laid-out RTL
        from insertion has expired, as an open event is released. The
        scanner marks aborted descriptors too, and a flag of their own marks
        them retired.
-     - ``abort_wait``; ``aborts``
+     - ``aborts`` (events before an aborted head, sent within its timeout)
    * - D4
      - ``core_rst_n`` falls 100 ps after a rising edge of ``axil_clk``. The
        synchronized reset clears the divider at once, so ``reg_clk`` and
@@ -397,7 +398,7 @@ Cases worked through the laid-out RTL
      - The divider has no reset. It is stopped through a two-flop
        synchronizer of ``core_rst_n``, so ``reg_clk`` stops low after a full
        high phase and starts again with full phases.
-     - ``register_clock``; ``resets_core``
+     - ``resets_core`` (core resets at many phases of ``axil_clk``)
    * - D5
      - Port 1 inserts event 217 before the tail, which opens an order walk
        of 122 cycles, and port 2 sends event 300, alone in its bucket, in the
@@ -410,5 +411,5 @@ Cases worked through the laid-out RTL
        release while a link waits. The row write-back is a queue of three.
        ``DECISION_MAX`` is measured from a header's first grant to the route
        that ends its lookup.
-     - ``decision``; ``capacity`` (a header that waits for a descriptor);
-       Murphi ``lookup``
+     - ``capacity`` (a header decided while an order walk is open, and one
+       that waits for a descriptor); Murphi ``lookup``

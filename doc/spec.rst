@@ -1334,19 +1334,20 @@ the commit message names it.
        and cut, and the truncation word are removed
      - design review, findings D1 and D2: a source stopped inside a direct
        straggler held up every other late source, and late sources that
-       caught up after a stop never did. The ``straggler_stop`` and
-       ``catch_up`` runs fail on the earlier RTL and pass with the change.
+       caught up after a stop never did. The ``backpressure`` run (a source
+       stopped inside a straggler) and the ``timeouts`` run (late sources
+       that catch up) fail on the earlier RTL and pass with the change.
    * - an aborted event or marker at the head retires only once its timeout
        has expired
      - design review, finding D3: the events before an aborted one that no
-       source had reached became stragglers (``abort_wait`` run)
+       source had reached became stragglers (``aborts`` run)
    * - the register clock divider has no reset and is stopped through a
        synchronizer of ``core_rst_n``
      - design review, finding D4: a core reset cut a 0.1 ns pulse into
-       ``reg_clk`` and ``axil_clk`` (``register_clock`` run)
+       ``reg_clk`` and ``axil_clk`` (``resets_core`` run)
    * - an insert during an order walk is decided at once and only its link
        waits, the row write-back is a queue of three, and ``DECISION_MAX``
        is measured
      - design review, finding D5: a header alone in its bucket waited 131
        cycles behind a walk after its grant, and ``DECISION_MAX`` was a
-       constant (``decision`` and ``capacity`` runs)
+       constant (``capacity`` run)
