@@ -1290,8 +1290,9 @@ the commit message names it.
        link cycle against the 0.600 that their trigger needed and never
        caught up. With the change they catch up at the full rate. Before the
        orphan walk placed one-page fragments, it took 6-beat stragglers from
-       seven sources at 0.72 of their rate. The ``straggler_stop`` and
-       ``catch_up`` runs fail on the earlier RTL and pass with the change.
+       seven sources at 0.72 of their rate. The ``backpressure`` run (a source
+       stopped inside a straggler) and the ``timeouts`` run (late sources
+       that catch up) fail on the earlier RTL and pass with the change.
    * - the sequencer's copy of the timeout resets to the reset value of
        ``TIMEOUT`` (64 ticks) instead of zero
      - a failing test: zero acts as a timeout of one tick, and the scanner
@@ -1329,14 +1330,14 @@ the commit message names it.
    * - an aborted event or marker at the head retires only once its timeout
        has expired
      - design review, finding D3: the events before an aborted one that no
-       source had reached became stragglers (``abort_wait`` run)
+       source had reached became stragglers (``aborts`` run)
    * - the register clock divider has no reset and is stopped through a
        synchronizer of ``core_rst_n``
      - design review, finding D4: a core reset cut a 0.1 ns pulse into
-       ``reg_clk`` and ``axil_clk`` (``register_clock`` run)
+       ``reg_clk`` and ``axil_clk`` (``resets_core`` run)
    * - an insert during an order walk is decided at once and only its link
        waits, the row write-back is a queue of three, and ``DECISION_MAX``
        is measured
      - design review, finding D5: a header alone in its bucket waited 131
        cycles behind a walk after its grant, and ``DECISION_MAX`` was a
-       constant (``decision`` and ``capacity`` runs)
+       constant (``capacity`` run)
