@@ -1196,10 +1196,10 @@ the ``aborts`` bench run sends seventy such aborts in a row. Its
 frontier, as the RTL did before the change in section RTL freeze, and the
 model then finds a listed event that is not after the frontier.
 
-Sign-off's mutation check catches 28 of its 30 mutants and all 20 control
-mutants with the bench on the RTL with the segmented counters. The two that
-survive, and a third that the draw on the earlier RTL gave, change nothing at
-the ports in any legal use, so no test is written for them:
+Sign-off's mutation check catches 26 of its 30 mutants and all 20 control
+mutants with the bench on the RTL with stragglers through the buffer. The four
+that survive change nothing at the ports in any legal use, so no test is
+written for them:
 
 .. list-table::
    :header-rows: 1
@@ -1210,14 +1210,20 @@ the ports in any legal use, so no test is written for them:
        tests whether the order list's head is aborted
      - the head is always valid. A descriptor joins the list in the cycle it
        becomes valid, and is freed only after release or retirement has taken
-       it off. An assertion of this in a copy of the RTL held in all eleven
-       bench runs, which is a check and not a proof.
+       it off. An assertion of this in a copy of an earlier RTL held in all
+       eleven bench runs of that time, which is a check and not a proof, and
+       it was not run again on the present RTL.
    * - the descriptor table read also on its write cycles
      - its output is captured and used only two cycles after a read grant of
        the same client, and a write cycle grants no read
    * - the link table's second port read also on splice writes
      - the same: the captured data is used only when a walk's own fetch lands,
        two cycles after its grant
+   * - a port's page state in the write steering updated also by the
+       fragment's last word
+     - the state is read only while the port's page flag is set, and the
+       same last word clears that flag, so the next fragment starts from the
+       pool whatever the state holds
 
 The ``capacity`` run's section on frees that meet inserts also relies on the
 order in which the ingress arbiter's round robin grants the sources (source 0
