@@ -1233,8 +1233,9 @@ stimulus states this order (``ahead``), which the testbench cannot see. The
 last section of the ``races`` run places every page through the allocator's
 order after a core reset, and times its writes against the read walks so that an orphan's
 last word is read from the hold queue. It does so at two timings. After a
-change of the port, lookup or read engine latencies, sign-off's coverage must
-still show the read engine's held-data path as reached.
+change of the port, lookup or read engine latencies, or of the pages that a
+fragment takes, sign-off's coverage must still show the read engine's
+held-data path as reached.
 
 RTL freeze
 ----------
