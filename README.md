@@ -39,24 +39,35 @@ column and channel A (runs flow-45 and flow-46), and wire figures fitted to
 the extraction (run flow-54), which gave the best figure so far. The open
 items, each with its figure and cause, are in `signoff/pending`.
 
-This round of work changed the following, each with its run record in `runs/`:
+This round of work changed the following. The design review's table keeps
+each case as findings D1 to D5, and the specification's RTL freeze table
+each change with its reason.
 
-- The flow estimates wires with figures fitted to sign-off's extraction of a
-  routed block (`flow/fit_wire_rc.py` writes `flow/wire_rc.tcl`). The
-  platform's figures give Metal5 0.086 fF/um, the extraction 0.218, so run
-  flow-50's routed nets carried 1.66 times the capacitance that its repair
-  had seen. Setup after routing went from -3.65 to -1.25 ns and the failing
-  endpoints from 5,409 to 1,225 (run flow-54).
-- The tree stage repairs hold in the shift mode too, in a session of its
-  own at the fast corner: the shift-mode miss of run flow-50 (-0.043 ns) is
-  gone (run flow-54).
-- The route stage runs the router again on its routed block in a session of
-  its own, then up to two more antenna rounds there: no router violation
-  and no antenna violation (run flow-54; the first step alone on run
-  flow-50's database was run flow-53).
-- The global router's critical-nets preference changed nothing at the
-  global-route stage, since the main route ends without overflow, and was
-  not taken.
+- Every straggler is written into the buffer and leaves from the orphan
+  queue as a whole packet. A source that stops inside a straggler no longer
+  holds up other late sources, and late sources catch up after a stop (the
+  `backpressure` and `timeouts` runs). The direct straggler path and the
+  truncation word are gone; `strag_tuser` is always 0.
+- An aborted event or marker at the head of the order leaves it only once
+  its timeout has expired, so the events before it that no source has
+  reached yet are still built (`aborts` run).
+- The register clock divider is stopped through a synchronizer of
+  `core_rst_n`, so a core reset never cuts a short pulse into `reg_clk` or
+  `axil_clk` (`resets_core` run).
+- A header that would insert while an order walk is open gets its route at
+  once, and `DECISION_MAX` measures from a header's first grant to the route
+  that ends its lookup (`capacity` run).
+- `make signoff` runs every check and then fails unless the verdict is
+  SIGNOFF PASS, or SIGNOFF OPEN with rows in `signoff/pending`, and every
+  own check passed.
+- The tree stage moves registers that the tree builder hung on an upper
+  tree buffer to the nearest leaf, and splits clock buffers over the fanout
+  limit of 8 (`flow/clock_leaves.tcl`).
+- The interface document and the integration notes were corrected where
+  they were false or left the ports' behaviour open: the full source rate
+  from 6 beats, the rate at `SRC_FIFO_DEPTH` 4, the register fields and
+  address bits, the timeout's bounds, the counters' definitions and the
+  waits on a full buffer.
 
 ## Targets and measured results
 
