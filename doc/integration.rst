@@ -420,7 +420,11 @@ runs the same bench on the routed block's netlist with four seeds.
 
 The two latencies are the block's own monitors ``DECISION_MAX`` and
 ``READ_LATENCY_MAX``, read over AXI4-Lite at the end of the ``saturation``
-run. Every other bench run reads them too and fails above the limits. The sustained rates are fitted over three measuring
+run. Every other bench run reads them too and fails above the limits, with
+one exception: in the ``capacity`` run headers wait for a free descriptor
+with all 64 in use, and ``DECISION_MAX`` must then read above 5, because
+that wait counts from the first grant. So the five cycles hold while a
+descriptor is free. The sustained rates are fitted over three measuring
 windows of the ``saturation`` run, with fragments of 16, 5 and 2 words from
 all eight sources, and the lowest window is given. A bank conflict is a cycle
 in which a write and a read go to the same bank, so the write waits in that
