@@ -162,7 +162,7 @@ function:
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
-	    $(MAKE) --no-print-directory check-withdrawn place check-floorplan early; flow_status=$$?; \
+	    $(MAKE) --no-print-directory check-withdrawn place early check-floorplan; flow_status=$$?; \
 	    wait $$function_pid; function_status=$$?; \
 	    cat build/ci_function.log; \
 	    echo "ci: sign-off's RTL checks exit $$function_status, flow and its checks exit $$flow_status"; \

@@ -1,0 +1,45 @@
+Run flow-56: the block laid out again after the port and register clock mends
+==============================================================================
+
+Five defects of the RTL of commit a84b4dd were mended together, each at its
+cause, and the design review keeps them as findings D1 to D5:
+
+- A source stopped inside a direct straggler held the single direct path,
+  and every other straggler was told to retry meanwhile (D1). Late sources
+  that caught up after a stop were held to 0.558 beats a link cycle against
+  the 0.600 that their trigger needed (D2). Every straggler is now written
+  into the buffer and leaves from the orphan queue as a whole packet.
+- An abort of an event that no source had reached moved the frontier at
+  once, so the events before it became stragglers (D3). An aborted head now
+  waits for its timeout.
+- A core reset cleared the register clock divider asynchronously and cut a
+  0.1 ns pulse into ``reg_clk`` and ``axil_clk`` (D4). The divider is now
+  stopped through a synchronizer.
+- A header alone in its bucket waited behind an order walk after its grant,
+  and ``DECISION_MAX`` was a constant (D5). Inserts now go ahead during a
+  walk, and the register measures.
+
+Each mend has a bench case that fails on the earlier RTL and passes after it
+(the specification's RTL freeze table names them). On the merged RTL,
+sign-off's lock, design, bench, coverage and mutation checks pass: 16 of 16
+bench items, lines 98.5% and branches 97.7% covered, 26 of 30 mutants and 20
+of 20 control mutants caught.
+
+The flow gained one step at the tree stage (``flow/clock_leaves.tcl``). On
+run flow-54's inputs the tree builder had hung 13 registers on level-8 tree
+buffers, two of them 480 and 630 um away with about 200 ps of clock slew at
+the typical corner on placement wires (``hdr_evn[18]``, the pin that read
+151.46 ps routed), and left two clock buffers over the fanout limit of 8. The
+step moves each such register to the nearest leaf of its tree and splits a
+buffer over the limit. In this run it moved 10 registers and found no buffer
+over the limit.
+
+Run flow-56 is ``make final`` of commit b89b7ea from an empty build folder at
+8 threads (the route stage at 12), then ``make signoff`` on it. During the
+tree stage, a ``make check-floorplan NUM_CORES=2`` in the same folder saw the
+thread setting in the stamps as a change and ran synthesis, floorplan and
+global placement again until it was stopped. Those stages were then run
+again at 8 threads to restore the stamps. Synthesis gave the same netlist
+byte for byte at 2 and again at 8 threads (sha256 6612cc35...), and neither
+run reached detailed placement, so the placed block, the tree and the later
+stages come from the run's first pass.

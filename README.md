@@ -16,28 +16,29 @@ cells coloured by unit (ports, lookup and descriptors, allocator, write
 steering and bank queues, read path, track stage, register block) and the
 routing left out.
 
-**The block is not signed off.** The closing run is run flow-54, the whole
-`make signoff` of commit 1488adb from an empty build folder: every stage
-rebuilt to GDS, then the whole sign-off with the kit's rule decks, the
-mutants and the rtl check. Setup misses by 1.25 ns at the slow corner
-(1,225 endpoints, TNS -438 ns) and is met at the typical and fast corners.
-Hold is met in both modes at every corner. The detailed router leaves no
-violation, no net breaks the antenna rule, and sign-off's routing and LVS
-checks pass. Slew, capacitance and fanout limits are broken on a few pins
-(60, 15 and 2 at the slow corner), and one register clock pin has 151 ps of
-clock slew against 150 ps. The kit's decks pass (density not checked). The
-verdict is SIGNOFF FAIL: 26 checks passed; slack and electrical are open,
-clocks failed on that one pin, and antenna failed only because its pending
-row had nothing left under it, so the row is removed. Of the project's own
-checks, the clock report fails at the slow corner on `core_clk` skew
-(0.678 ns) and `link_clk` skew (0.542 ns) against 0.4 ns, while the scan
-shift through all eight chains of the final netlist and the four-state check
-pass. Four attempts of
-different kinds have missed setup after routing: repair on the global routes
-(run flow-32), an ECO on the routed block (run flow-43), a narrower west
-column and channel A (runs flow-45 and flow-46), and wire figures fitted to
-the extraction (run flow-54), which gave the best figure so far. The open
-items, each with its figure and cause, are in `signoff/pending`.
+**The block is not signed off.** This round changed the RTL (below), so the
+block is laid out again as run flow-56, from commit b89b7ea, whose detailed
+routing and whole sign-off had not ended when this was written. Its global
+routes end without overflow, with setup missing by 2.86 ns at the slow
+corner (6,041 endpoints) in that stage's own report. On the present RTL the
+floorplan check fails on utilization (54.5% against 53 +- 1%, listed in
+`signoff/pending`), so `make ci` fails on it.
+
+The figures in the table below are of run flow-54, the whole `make signoff`
+of commit 1488adb, the RTL before this round's changes, unless a row says
+otherwise. There setup missed by 1.25 ns at the slow corner (1,225
+endpoints, TNS -438 ns) and was met at the typical and fast corners, hold
+was met in both modes at every corner, the router left no violation and no
+antenna violation, and sign-off's routing, LVS and the kit's decks passed
+(density not checked). Slew, capacitance and fanout limits were broken on a
+few pins (60, 15 and 2 at the slow corner), one register clock pin had 151
+ps of clock slew against 150 ps, and the verdict was SIGNOFF FAIL with 26
+checks passed. Four attempts of different kinds have missed setup after
+routing: repair on the global routes (run flow-32), an ECO on the routed
+block (run flow-43), a narrower west column and channel A (runs flow-45 and
+flow-46), and wire figures fitted to the extraction (run flow-54), which
+gave the best figure so far. The open items, each with its figure and
+cause, are in `signoff/pending`.
 
 This round of work changed the following. The design review's table keeps
 each case as findings D1 to D5, and the specification's RTL freeze table
@@ -113,7 +114,9 @@ nothing, an unconstrained endpoint, an illegal macro or an unconnected
 supply. On the placed database it then runs the sign-off command's early
 checks and the floorplan and scan target check
 (`tests/check_floorplan.tcl`), which must also fail on a damaged copy of the
-database. A rehearsal of `.ci/run` on a fresh clone of commit 1488adb with an empty
+database. The floorplan check runs last, and on the present RTL it fails
+on utilization alone (54.5% against 53 +- 1%, listed in `signoff/pending`),
+so `make ci` fails. A rehearsal of `.ci/run` on a fresh clone of commit 1488adb with an empty
 HOME passed in 11 minutes 38 s, beside the kit's rule decks of a sign-off run
 on the same 15-core machine. The same rehearsal of commit 9800b64, with the
 checks one after the other on the machine of that time, had taken 23 minutes
