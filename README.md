@@ -87,11 +87,11 @@ Routed figures are from the whole `make signoff` of run flow-54 on commit
 | antennas | no violation | none (met; 15 nets on run flow-50) | 1488adb, flow-54 |
 | clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the SPEF: core_clk 0.678 ns slow (not met), 0.318 ns fast; link_clk 0.542 ns slow (not met), 0.246 ns fast; reg_clk 0.014 ns; macro leads 0.57 to 0.64 ns at the slow corner (met); sign-off: port register skew passes (core_clk 0.200 ns), clock slew 151.46 ps at one register clock pin at the typical corner against 150 ps (not met) | 1488adb, flow-54 |
 | outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | 1488adb, flow-54 |
-| utilization at floorplan | 53% (synthesized cells and macros) | 53.4% (`make ci` on 1488adb; the outline is fixed since run flow-30) | 1488adb, `make ci` |
+| utilization at floorplan | 53% (synthesized cells and macros) | 54.5% (not met; `make check-floorplan` on run flow-56's placed block; the outline is fixed since run flow-30, and the RTL changes of this round added 39,773 um2 of cells); 53.4% on 1488adb | b89b7ea, flow-56; 1488adb, `make ci` |
 | pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | 1488adb, `make ci` |
 | layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed on Metal2 to Metal5; the global router's range also names TopMetal1, at no capacity | 1488adb, flow-54 |
-| cells | about 32,000 planned | 64,607 at synthesis, twice the plan; 1.82 mm2 of standard cells routed | 1488adb, flow-54 |
-| bucket decision latency | at most 5 cycles | 5 on the RTL; the gate-level bench on the final netlist passes (24 of 24 items) | 1488adb, flow-54 (sign-off bench and gate-level bench) |
+| cells | about 32,000 planned | 67,501 at synthesis (1.173 mm2), twice the plan; 64,607 on 1488adb, with 1.82 mm2 of standard cells routed | b89b7ea, flow-56; 1488adb, flow-54 |
+| bucket decision latency | at most 5 cycles | 5 on the RTL, measured by `DECISION_MAX` from a header's first grant to the route that ends its lookup, in every bench run while a descriptor is free; a header that waits for a free descriptor with all 64 in use reads above 5, as the `capacity` run requires | b89b7ea (sign-off bench) |
 | release read latency | at most 4 cycles | 4 on the RTL; the gate-level bench on the final netlist passes | 1488adb, flow-54 (sign-off bench and gate-level bench) |
 | sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL, with 244 bank conflicts per 1000 cycles (`make throughput`); the gate-level bench on the final netlist passes | 1488adb, flow-54 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
 | withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | 1488adb, `make ci` |
