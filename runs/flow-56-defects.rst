@@ -43,3 +43,38 @@ again at 8 threads to restore the stamps. Synthesis gave the same netlist
 byte for byte at 2 and again at 8 threads (sha256 6612cc35...), and neither
 run reached detailed placement, so the placed block, the tree and the later
 stages come from the run's first pass.
+
+What the run showed up to global routing
+----------------------------------------
+
+Synthesis gave 67,501 cells (1.173 mm2), against 64,607 (1.133 mm2) for
+commit a84b4dd. The outline is fixed, so the floorplan check now reads 54.5%
+utilization against 53 +- 1% and fails; it stands in ``signoff/pending``.
+The lookup's row write-back queue of three and the resets of its new queues
+account for 14,415 um2 of the 39,773 um2 added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup, slow corner
+   * - placement (ideal clocks)
+     - -0.60 ns, TNS -74 ns
+   * - tree stage, after its repair
+     - -2.50 ns, TNS -3,287 ns
+   * - global routes, before the stage's repair
+     - -4.03 ns
+   * - global routes, after the repair (its last report)
+     - -2.86 ns, 6,041 endpoints, no overflow
+
+The stage's repair stopped moving at -2.61 ns. Its worst endpoints are the
+descriptors' status clock gates (``u_lookup.g_desc[*].u_entry.u_status_gate``):
+the worst path read before the repair starts at one descriptor's state flop
+(``u_lookup.desc_state[12]``) and ends at another descriptor's status gate
+enable through about 40 cells, two strings of ``rebuffer`` cells among them
+(5 and 11 ``buf_1`` and ``buf_2`` in series, about 1.6 ns), which the tree
+stage's repair had added. Removing such strings
+before the stage's repair, and taking the status gates' enable from a
+register, are the next steps. One new path also misses by 0.24 ns before
+the repair: ``core_rst_n`` into the divider's stop synchronizer, under the
+pin's bound of one core period, because the pin's buffer drives 0.37 pF.
