@@ -72,7 +72,7 @@ descriptors' status clock gates (``u_lookup.g_desc[*].u_entry.u_status_gate``):
 the worst path read before the repair starts at one descriptor's state flop
 (``u_lookup.desc_state[12]``) and ends at another descriptor's status gate
 enable through about 40 cells, two strings of ``rebuffer`` cells among them
-(5 and 11 ``buf_1`` and ``buf_2`` in series, about 1.6 ns), which the tree
+(5 and 11 ``buf_1`` and ``buf_2`` in series, about 1.6 ns), which an earlier
 stage's repair had added. Removing such strings
 before the stage's repair, and taking the status gates' enable from a
 register, are the next steps. One new path also misses by 0.24 ns before
