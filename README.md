@@ -17,12 +17,13 @@ steering and bank queues, read path, track stage, register block) and the
 routing left out.
 
 **The block is not signed off.** This round changed the RTL (below), so the
-block is laid out again as run flow-56, from commit b89b7ea, whose detailed
-routing and whole sign-off had not ended when this was written. Its global
+block is laid out again as run flow-56, from commit b89b7ea. Its global
 routes end without overflow, with setup missing by 2.86 ns at the slow
-corner (6,041 endpoints) in that stage's own report. On the present RTL the
-floorplan check fails on utilization (54.5% against 53 +- 1%, listed in
-`signoff/pending`), so `make ci` fails on it.
+corner (6,041 endpoints) in that stage's own report. Its detailed routing
+took longer than the session had left, so the routed block, its whole
+`make signoff` and the routed figures of the present RTL do not exist yet.
+On the present RTL the floorplan check fails on utilization (54.5% against
+53 +- 1%, listed in `signoff/pending`), so `make ci` fails on it.
 
 The figures in the table below are of run flow-54, the whole `make signoff`
 of commit 1488adb, the RTL before this round's changes, unless a row says
