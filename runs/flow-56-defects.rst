@@ -78,3 +78,23 @@ before the stage's repair, and taking the status gates' enable from a
 register, are the next steps. One new path also misses by 0.24 ns before
 the repair: ``core_rst_n`` into the divider's stop synchronizer, under the
 pin's bound of one core period, because the pin's buffer drives 0.37 pF.
+
+``make signoff`` on a run that fails
+------------------------------------
+
+The target now runs every check and fails unless the verdict is PASS, or
+OPEN with rows in ``signoff/pending``, and every own check passed. It was
+run on a fresh clone of commit 1ab2c23 with an empty build folder and the
+final and placement stages marked as made (``make -o final -o place
+signoff``), so that every check met a missing database. The sub-make of the
+clock report's fault check began to rebuild the placement, since ``-o`` does
+not reach sub-makes, and was stopped, so it counts as failed. The target
+ended with exit status 2:
+
+.. code-block:: text
+
+   SIGNOFF FAIL evb (not signed off): 4 passed; failed: gatesim, size, equiv, rtl, ...
+   scan-sim: FAIL
+   xsim: pass
+   signoff: verdict 'SIGNOFF FAIL', 5 pending rows, failed: signoff-run check-clocks check-clocks-fault scan-sim verdict
+   make: *** [Makefile:299: signoff] Error 1

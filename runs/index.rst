@@ -517,3 +517,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 0
      - not run
      - 
+   * - :doc:`flow-56 <flow-56-defects>`
+     - b89b7ea, empty build folder
+     - detailed routing, not finished when the session ended
+     - -2.86 (global routes)
+     - -6,619
+     - 
+     - 0
+     - 476 (router's checker, round 7 of 12)
+     - 
