@@ -524,5 +524,5 @@ standard-cell area, repair buffers and taps included, macros aside.
      - -6,619
      - 
      - 0
-     - 476 (router's checker, round 7 of 12)
+     - 301 (router's checker, after 9 of its 12 rounds)
      - 
