@@ -105,7 +105,7 @@ Detailed routing
 The route stage began with 57,351 violations after its first round (run
 flow-54's stage took 57 minutes in all) and needed about 40 minutes for that
 round and 15 to 25 for each of the next two. After 9 of its 12 rounds it had
-301 left (27,796, 26,811, 2,479, 983, 725, 476, 336 and 301 after rounds 1
+301 left (27,796, 26,811, 2,479, 983, 725, 476, 336 and 301 after rounds 2
 to 9), about two hours in, when the session ended. Nothing after global
 routing was measured: no routed timing, no extraction and no sign-off of
 this run.
