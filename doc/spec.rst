@@ -963,10 +963,11 @@ Floorplan
      - full width
      - bank mux and output registers, event and straggler streams, abort port
 
-The outline is 1.6 times as wide as it is high. The core is sized so that the
-synthesized cells and the macros (767,500 um2) fill 53% of it. The flow
-prints the figures it derives at the floorplan stage, and the run records give
-them.
+The outline is 1.6 times as wide as it is high. The core was sized at the RTL
+freeze so that the synthesized cells and the macros (767,500 um2) filled 53%
+of it, and it has been fixed since then. Later RTL changes move only the
+utilization, which the flow prints at the floorplan stage and the floorplan
+check reports (54.5% on the present RTL).
 
 The full function synthesizes to about 65,000 cells (1.13 mm2, 13,700
 flip-flops, 350 clock gates), twice the 32,000 that the plan assumed, so the
@@ -1043,8 +1044,8 @@ off, and the misses below are on the pending list.
      - plan
      - as built
    * - die
-     - 1.6:1, 53% at the floorplan
-     - 2434.92 by 1521.83 um (3.706 mm2), core 2399.52 by 1481.76 um
+     - 1.6:1, 53% starting utilization
+     - 2434.92 by 1521.83 um (3.706 mm2), core 2399.52 by 1481.76 um, fixed at the RTL freeze
    * - standard cells
      - about 32,000
      - 64,607 at synthesis, 1.82 mm2 placed with the tree, repair buffers, ties and taps

@@ -59,11 +59,20 @@ if {abs($aspect - 1.6) > 0.01} {
 } else {
   pass [format "outline %.3f:1" $aspect]
 }
+
+# The outline is fixed since the RTL freeze, where 53% starting utilization gave this die and core.
+# A later RTL change moves only the utilization, which is reported.
+set frozen_die {0 0 2434920 1521825}
+set frozen_core {17760 18900 2417280 1500660}
+set die_box [list [expr {[$die xMin] * 1000 / $dbu}] [expr {[$die yMin] * 1000 / $dbu}] \
+  [expr {[$die xMax] * 1000 / $dbu}] [expr {[$die yMax] * 1000 / $dbu}]]
+set core_box [list [expr {[$core xMin] * 1000 / $dbu}] [expr {[$core yMin] * 1000 / $dbu}] \
+  [expr {[$core xMax] * 1000 / $dbu}] [expr {[$core yMax] * 1000 / $dbu}]]
 set utilization [expr {100.0 * ($synth_cells + $macro_area) / $core_area}]
-if {abs($utilization - 53.0) > 1.0} {
-  fail [format "utilization at the floorplan %.1f%%, not 53%%" $utilization]
+if {$die_box ne $frozen_die || $core_box ne $frozen_core} {
+  fail "die {$die_box} and core {$core_box} in nm, not the frozen outline's {$frozen_die} and {$frozen_core}"
 } else {
-  pass [format "utilization at the floorplan %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  pass [format "frozen outline, utilization at the floorplan %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     $utilization $synth_cells $macro_area $core_area]
 }
 

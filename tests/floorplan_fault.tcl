@@ -1,5 +1,6 @@
-# Copy of the placed block with three faults that check_floorplan.tcl must report: bank 0 not
-# turned, a source pin moved to the south edge and scan chain 3 cut after its first flop.
+# Copy of the placed block with four faults that check_floorplan.tcl must report: bank 0 not
+# turned, a source pin moved to the south edge, scan chain 3 cut after its first flop and a core
+# 100 um lower than the frozen one.
 #   EVB_PLACED_ODB  placed database
 #   EVB_FAULT_ODB   where the copy goes
 read_db $::env(EVB_PLACED_ODB)
@@ -39,5 +40,9 @@ foreach iterm [[$q getNet] getITerms] {
     $iterm disconnect
   }
 }
+
+# core top 100 um lower
+set core [$block getCoreArea]
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - 100 * [$block getDbUnitsPerMicron]}]]
 
 write_db $::env(EVB_FAULT_ODB)
