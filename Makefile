@@ -185,7 +185,7 @@ picture: place
 HOLD_REPAIR = PLATFORM_DIR=$(KIT_DIR) EVB_SDC_FILE=constraints/evb_func.sdc LAYER_PARASITICS_FILE=flow/wire_rc.tcl
 cts: place
 	@$(STAMP) $(STAMPS)/cts.sha256 $(RESULTS)/4_cts.odb "$(SETTINGS)" \
-	    $(STAMPS)/place.sha256 flow/config.mk $(SDC_FILES) flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/clock_taps.tcl flow/clock_arrival.tcl \
+	    $(STAMPS)/place.sha256 flow/config.mk $(SDC_FILES) flow/cts_pre.tcl flow/cts_post.tcl flow/clock_leaves.tcl flow/rebuffer_strings.tcl flow/clock_taps.tcl flow/clock_arrival.tcl \
 	    flow/hold_repair.tcl flow/wire_rc.tcl -- \
 	    sh -c '$(ORFS) do-4_1_cts && \
 	        $(HOLD_REPAIR) EVB_CORNER=fast EVB_ODB_IN=$(RESULTS)/4_1_cts.odb EVB_ODB_OUT=$(RESULTS)/4_2_hold_fast.odb \

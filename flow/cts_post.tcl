@@ -26,6 +26,8 @@ report_worst_slack -min
 # 700 iterations and then moved little, at about a minute for each hundred.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations 800 -match_cell_footprint
+# small rebuffer strings out
+source [file join [file dirname [info script]] rebuffer_strings.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

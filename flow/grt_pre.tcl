@@ -83,6 +83,9 @@ proc ::repair_design_helper {} {
   report_checks -path_delay max -fields {fanout cap slew} -digits 3
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
 }
+# The small rebuffer strings that this repair adds stay (flow/rebuffer_strings.tcl runs at the tree
+# stage only): remove_buffers on the global routes crashed in the router's net removal (signal 11,
+# run flow-58).
 proc ::repair_timing_helper {args} {
   report_wns
   report_tns

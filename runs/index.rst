@@ -526,3 +526,12 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 0
      - 301 (router's checker, after 9 of its 12 rounds)
      - 
+   * - :doc:`flow-58 <flow-58-rebuffer-strings>`
+     - branch of 409947d: small rebuffer strings out at the tree stage
+     - global route, from run flow-56's placed block
+     - -2.50 (global routes)
+     - -5,125
+     - 
+     - 0
+     - not run
+     - 
