@@ -526,6 +526,15 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 0
      - 301 (router's checker, after 9 of its 12 rounds)
      - 
+   * - :doc:`flow-57 <flow-57-route>`
+     - bd56f0e (the RTL and flow of b89b7ea), run flow-56's build folder
+     - detailed routing, second session stopped when the session ended
+     - -2.86 (global routes)
+     - -6,619
+     - 
+     - 0
+     - 69 (router's checker, after 7 rounds of the second session)
+     - 
    * - :doc:`flow-58 <flow-58-rebuffer-strings>`
      - branch of 409947d: small rebuffer strings out at the tree stage
      - global route, from run flow-56's placed block

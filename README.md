@@ -17,13 +17,16 @@ steering and bank queues, read path, track stage, register block) and the
 routing left out.
 
 **The block is not signed off.** This round changed the RTL (below), so the
-block is laid out again as run flow-56, from commit b89b7ea. Its global
-routes end without overflow, with setup missing by 2.86 ns at the slow
-corner (6,041 endpoints) in that stage's own report. Its detailed routing
-took longer than the session had left, so the routed block, its whole
-`make signoff` and the routed figures of the present RTL do not exist yet.
-The outline is fixed since the RTL freeze, where 53% starting utilization
-gave its die, and the present RTL fills 54.5% of that core.
+block is laid out again from commit b89b7ea. Its global routes (run flow-56)
+end without overflow, with setup missing by 2.86 ns at the slow corner
+(6,041 endpoints) in that stage's own report. Its detailed routing (run
+flow-57) got down to 69 violations of the router's checker before the
+session ended, so the routed block, its whole `make signoff` and the routed
+figures of the present RTL do not exist yet. The flow now takes strings of
+small repair buffers out at the tree stage, which gave -2.50 ns on the same
+placed block's global routes (run flow-58, not yet routed). The outline is
+fixed since the RTL freeze, where 53% starting utilization gave its die, and
+the present RTL fills 54.5% of that core.
 
 The figures in the table below are of run flow-54, the whole `make signoff`
 of commit 1488adb, the RTL before this round's changes, unless a row says
