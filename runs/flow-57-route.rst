@@ -15,11 +15,11 @@ router's twelve rounds on the changed block went 6,135, 1,475, 1,244 and down
 to 307. The route stage took 3 hours 40 minutes to that point.
 
 The route stage's second session (``flow/route_rounds.tcl``) started on that
-database at 07:56 and went 114, 114, 114, 101, 78, 69, 69 in its first seven
-rounds, about two minutes a round, and then spent over twenty minutes in its
-eighth round at 69. The session ended during that round, so the stage wrote
-no stamp, and no fill, final database, extraction or sign-off of this block
-exists.
+database at 07:56 and went 114, 114, 114, 101, 78, 69, 69, 36 and 36 in its
+first nine rounds. The early rounds took about two minutes each and the
+rounds on stubborn tiles twenty or more. The session ended during its tenth
+round, so the stage wrote no stamp, and no fill, final database, extraction
+or sign-off of this block exists.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +30,8 @@ exists.
      - 193
    * - route stage, after the antenna round's 12 rounds
      - 307
-   * - second session, after 7 rounds
-     - 69
+   * - second session, after 9 rounds
+     - 36
 
 A resumed route stage starts again from the global routes, since the route
 stage has one stamp for both sessions. Splitting it, so that the second

@@ -533,7 +533,7 @@ standard-cell area, repair buffers and taps included, macros aside.
      - -6,619
      - 
      - 0
-     - 69 (router's checker, after 7 rounds of the second session)
+     - 36 (router's checker, after 9 rounds of the second session)
      - 
    * - :doc:`flow-58 <flow-58-rebuffer-strings>`
      - branch of 409947d: small rebuffer strings out at the tree stage

@@ -20,7 +20,7 @@ routing left out.
 block is laid out again from commit b89b7ea. Its global routes (run flow-56)
 end without overflow, with setup missing by 2.86 ns at the slow corner
 (6,041 endpoints) in that stage's own report. Its detailed routing (run
-flow-57) got down to 69 violations of the router's checker before the
+flow-57) got down to 36 violations of the router's checker before the
 session ended, so the routed block, its whole `make signoff` and the routed
 figures of the present RTL do not exist yet. The flow now takes strings of
 small repair buffers out at the tree stage, which gave -2.50 ns on the same
