@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SETTINGS = NUM_CORES=$(NUM_CORES) SRC_FIFO_DEPTH=$(SRC_FIFO_DEPTH)
 
-.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt route eco final views write-views check-views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim throughput
+.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt drt route eco final views write-views check-views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim throughput
 
 all: place
 
@@ -204,14 +204,24 @@ grt: cts
 	    sh -c '$(ORFS) do-5_1_grt && \
 	        grep -E "overflow|GRT-0096|^(tns|wns|worst slack)|Failing" $(LOGS)/5_1_grt.log | tee $(REPORTS)/grt_summary.txt'
 
-route: grt
-	@$(STAMP) $(STAMPS)/route.sha256 $(RESULTS)/5_route.odb "$(SETTINGS)" \
-	    $(STAMPS)/grt.sha256 flow/config.mk flow/fill_cells.tcl flow/route_rounds.tcl -- \
-	    sh -c '$(ORFS) do-5_2_route && \
-	        EVB_ODB=$(RESULTS)/5_2_route.odb EVB_REPORTS=$(REPORTS) \
+# Detailed routing, in two stamped steps, so that a stopped run starts again from the router's own
+# database: the stock router with its antenna round into 5_2_route.odb, then more router rounds on
+# it (flow/route_rounds.tcl, which writes 5_2_route.odb again), fill and the route stage's outputs.
+# Both run on ROUTE_CORES threads, which the stamps hold like NUM_CORES.
+ROUTE_CORES ?= 14
+ROUTE_SETTINGS = $(SETTINGS) ROUTE_CORES=$(ROUTE_CORES)
+drt: grt
+	@$(STAMP) $(STAMPS)/drt.sha256 $(RESULTS)/5_2_route.odb "$(ROUTE_SETTINGS)" \
+	    $(STAMPS)/grt.sha256 flow/config.mk flow/fill_cells.tcl -- \
+	    $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+
+route: drt
+	@$(STAMP) $(STAMPS)/route.sha256 $(RESULTS)/5_route.odb "$(ROUTE_SETTINGS)" \
+	    $(STAMPS)/drt.sha256 flow/config.mk flow/fill_cells.tcl flow/route_rounds.tcl -- \
+	    sh -c 'EVB_ODB=$(RESULTS)/5_2_route.odb EVB_REPORTS=$(REPORTS) EVB_THREADS=$(ROUTE_CORES) \
 	            openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_2_route_rounds.log 2>&1 && \
 	        grep "Number of violations" $(LOGS)/5_2_route_rounds.log | tail -1 && \
-	        $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc'
+	        $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # ECO on the routed block: repair on the extracted parasitics, then the whole block routed again,
 # into 5_4_eco.odb. It reads the router's database (5_3_fillcell.odb), so it can run again on its

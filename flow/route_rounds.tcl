@@ -5,8 +5,8 @@
 # session (run flow-52), it stayed at 44 to 46 for twenty rounds.
 read_db $::env(EVB_ODB)
 
-# the route stage's thread count and signal layers
-set_thread_count 12
+# the route stage's thread count (ROUTE_CORES in the Makefile) and signal layers
+set_thread_count $::env(EVB_THREADS)
 set_routing_layers -signal Metal2-Metal5
 
 detailed_route -output_drc $::env(EVB_REPORTS)/5_route_drc.rpt -output_maze $::env(EVB_ODB).maze.log \
