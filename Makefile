@@ -207,7 +207,8 @@ grt: cts
 # Detailed routing, in two stamped steps, so that a stopped run starts again from the router's own
 # database: the stock router with its antenna round into 5_2_route.odb, then more router rounds on
 # it (flow/route_rounds.tcl, which writes 5_2_route.odb again), fill and the route stage's outputs.
-# Both run on ROUTE_CORES threads, which the stamps hold like NUM_CORES.
+# The stamps hold ROUTE_CORES like NUM_CORES. The stock router's rounds keep the twelve threads that
+# flow/fill_cells.tcl sets.
 ROUTE_CORES ?= 14
 ROUTE_SETTINGS = $(SETTINGS) ROUTE_CORES=$(ROUTE_CORES)
 drt: grt

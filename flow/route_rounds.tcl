@@ -9,22 +9,25 @@ read_db $::env(EVB_ODB)
 set_thread_count $::env(EVB_THREADS)
 set_routing_layers -signal Metal2-Metal5
 
+# Nine rounds (0 to 8). On run flow-57's block they took 307 violations to 36 in 45 minutes, 26 of
+# them in round 7, and each later stubborn round took about as long for a few violations. Further
+# rounds come from running this step again on its own database (remove the route stamp).
 detailed_route -output_drc $::env(EVB_REPORTS)/5_route_drc.rpt -output_maze $::env(EVB_ODB).maze.log \
-  -droute_end_iter 29 -verbose 1 -drc_report_iter_step 5
+  -droute_end_iter 8 -verbose 1 -drc_report_iter_step 5
 
-# Up to two more antenna rounds, with the fillers lifted as in the route stage (flow/fill_cells.tcl).
+# One more antenna round, with the fillers lifted as in the route stage (flow/fill_cells.tcl).
 # On run flow-53's routed block the stage's one round had left 15 nets over the ratio. A round here
 # put 29 diodes on them, and the router then ended at 0 violations with 1 net left.
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set antenna_round 0
-while {[check_antennas] && $antenna_round < 2} {
+while {[check_antennas] && $antenna_round < 1} {
   incr antenna_round
   remove_fillers
   repair_antennas -allow_congestion
   filler_placement $fill_cells
   check_placement
   detailed_route -output_drc $::env(EVB_REPORTS)/5_route_drc.rpt -output_maze $::env(EVB_ODB).maze.log \
-    -droute_end_iter 29 -verbose 1 -drc_report_iter_step 5
+    -droute_end_iter 8 -verbose 1 -drc_report_iter_step 5
 }
 
 write_db $::env(EVB_ODB).rounds

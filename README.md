@@ -135,7 +135,7 @@ checks one after the other on the machine of that time, had taken 23 minutes
 | `make place` | placement with slew, fanout and setup repair, tie cells at their loads and a buffer at each macro output, and a timing report |
 | `make cts` | clock gates split per group of up to four registers within 80 um, clock trees on the root nets with buffers up to `sg13g2_buf_8`, registers on upper tree buffers moved to leaves and buffers over fanout 8 split, early macro and divider taps, setup repair with its strings of small rebuffer cells taken out, then hold repair at the fast and slow corners and in the shift mode |
 | `make grt` | sizing, global routing on Metal2 to Metal5 (TopMetal1 joins the router's range at no capacity, so that Metal5 stays open over the banks), antenna repair, and a timing report |
-| `make drt`, `make route`, `make final` | detailed routing with fillers, twelve rounds and one antenna round with the fillers lifted (`drt`, stamped on its own, so that a stopped run starts again from its database), then the router again on its routed block in a session of its own for up to thirty rounds and up to two more antenna rounds, fill and the route stage's outputs (`route`), both on `ROUTE_CORES` threads (14 by default, held in the stamps); then the final database, netlist, SPEF and GDS |
+| `make drt`, `make route`, `make final` | detailed routing with fillers, twelve rounds on twelve threads and one antenna round with the fillers lifted (`drt`, stamped on its own, so that a stopped run starts again from its database), then the router again on its routed block in a session of its own for nine rounds and at most one more antenna round, on `ROUTE_CORES` threads (14 by default, held in the stamps), fill and the route stage's outputs (`route`); then the final database, netlist, SPEF and GDS. Removing the route stamp and running `make route` again gives more rounds on the same database |
 | `make eco` | ECO on the routed database (`flow/eco.tcl`, from `5_3_fillcell.odb`): repair on extracted parasitics at the slow corner, legalization, fillers, a new global route and detailed routing of the whole block, into `5_4_eco.odb` (the repaired database before routing in `5_4_eco_repaired.odb`); not in the chain to the final stage, since its run on run flow-41's block gained 0.12 ns and left more router violations |
 | `make views` | hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlists with and without physical cells, SDC per mode, pin order), then `make check-views`, which holds them to each other and must fail on a copy with a port removed; `make write-views check-views VIEWS_FROM=...` takes another run's final database (run on run flow-36's routed block: the views agree, and the damaged copy fails) |
 | `make signoff` | the whole `signoff run` on the final database, then the own checks below (over three hours, most of it in the kit's rule decks); fails unless the verdict is PASS, or OPEN with pending rows, and every own check passed |
