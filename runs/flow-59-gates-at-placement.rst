@@ -59,6 +59,11 @@ the reset's one-period bound by 0.78 ns (0.29 ns in run flow-58). The placed
 figure is also worse because the placement repair worked on 4,364 gate
 enables with the enable nets unbuffered, where run flow-58 had 350.
 
+Of run flow-58's 4,365 gates after the split, 3,227 are the 256 gates of
+the 64 descriptors (chain 1,455, status 840, identity 714, tail 218), about
+13 copies a gate, because the placer puts each field's registers next to
+their data logic rather than next to each other.
+
 The split at placement therefore did not stay in the flow. A layout with
 fewer gate copies in the band, or a shorter status enable, has to win back
 both the density and the setup.
