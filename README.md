@@ -119,11 +119,10 @@ supply. On the placed database it then runs the sign-off command's early
 checks and the floorplan and scan target check
 (`tests/check_floorplan.tcl`), which must also fail on a damaged copy of the
 database. The floorplan check holds the die and core to the outline fixed
-at the RTL freeze and reports the utilization in it. A rehearsal of `.ci/run` on a fresh clone of commit 1488adb with an empty
-HOME passed in 11 minutes 38 s, beside the kit's rule decks of a sign-off run
-on the same 15-core machine. The same rehearsal of commit 9800b64, with the
-checks one after the other on the machine of that time, had taken 23 minutes
-29 s.
+at the RTL freeze and reports the utilization in it. CI passed on commit f3cb05f in 29 minutes 23 s, against the 20 minutes that
+the project aims at. Its log was not broken down by step. For scale, in run
+flow-58's build folder synthesis took 3 minutes, global placement with its
+timing-driven repair 11, and the repair and legalization after it 13.
 
 ## Building
 
