@@ -26,7 +26,7 @@ split the gates with the same rule, left the 4,014 copies unplaced, and ran
 the placer again in its incremental mode (``global_placement -incremental``,
 routability-driven; its timing-driven mode stopped with ``EST-0104
 inconsistent parasitics state`` on the split nets). The tree stage then split
-only 138 more copies. The run used run flow-58's synthesis and floorplan (the
+only 138 more copies. The run went on to global routing. The run used run flow-58's synthesis and floorplan (the
 flow of commit dac6d2d and the hook, on a branch), at 8 threads confined to 3
 cores beside run flow-58's detailed routing.
 
@@ -48,6 +48,12 @@ cores beside run flow-58's detailed routing.
    * - tree stage, after its repair
      - -2.15 ns, TNS -2,546, 3,328 endpoints
      - -4.77 ns, TNS -8,362, 6,455 endpoints
+   * - global routes, stage report after repair
+     - -2.50 ns, TNS -5,125, 5,844 endpoints
+     - -6.05 ns, TNS -14,413, 6,585 endpoints
+   * - global routes: overflow, wire length
+     - 0, 10.52 m
+     - 0, 10.41 m
 
 The density came out as intended, but setup got worse by 2.6 ns. The
 worst path is a status gate enable again, now through a ``nand4_1`` and a

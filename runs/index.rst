@@ -546,10 +546,10 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 
    * - :doc:`flow-59 <flow-59-gates-at-placement>`
      - dac6d2d with the clock gates split at global placement (not kept)
-     - tree stage, from run flow-58's floorplan
-     - -4.77 (tree stage)
-     - -8,362
+     - global route, from run flow-58's floorplan
+     - -6.05 (global routes)
+     - -14,413
      - 
-     - 
-     - 
+     - 0
+     - not run
      - 
