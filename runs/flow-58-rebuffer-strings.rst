@@ -61,5 +61,45 @@ keeps its own strings (32 cells in that try).
 
 The worst endpoints are still the status clock gates of the descriptors, so
 the enable's logic depth and the spread of the 64 descriptors remain the
-cause of most of the miss. Run flow-58 was not routed in the session, so its
-routed setup is not known.
+cause of most of the miss.
+
+Detailed routing
+----------------
+
+The next session routed the same build folder at commit dac6d2d, whose flow
+up to global routing is that of this run. There the route stage has two
+stamps, so that the router's own database is kept for a resumed run, and
+the second router session is bounded to nine rounds and one antenna round.
+The stock router's twelve rounds ran on twelve threads, the second session
+on fourteen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - flow-57
+     - flow-58
+   * - router, first pass, after 12 rounds
+     - 193
+     - 154
+   * - antenna check after it
+     - 69 violations, 151 diodes
+     - 87 violations, 142 diodes
+   * - router, after the antenna round's 12 rounds
+     - 307
+     - 264, with 2 nets still over the antenna ratio
+   * - time of the stock route step
+     - 3 h 40 min
+     - 4 h 42 min
+   * - second session, after its first round
+     - 114
+     - 110
+
+The stock step took an hour longer than run flow-57's. Its first pass took
+2 h 56 min and the antenna round's pass 1 h 31 min, while run flow-59's
+placement, tree stage and global routing ran beside it on three of the 15
+cores.
+
+Of the 264 violations after the antenna round, 205 lie in the descriptor
+band (x 800 to 1400 um, y 100 to 400 um), and 84 of the 107 after the
+second session's sixth round.

@@ -536,13 +536,13 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 36 (router's checker, after 9 rounds of the second session)
      - 
    * - :doc:`flow-58 <flow-58-rebuffer-strings>`
-     - branch of 409947d: small rebuffer strings out at the tree stage
-     - global route, from run flow-56's placed block
+     - branch of 409947d: small rebuffer strings out at the tree stage; routed at dac6d2d
+     - detailed routing, second router session
      - -2.50 (global routes)
      - -5,125
      - 
      - 0
-     - not run
+     - 107 (router's checker, after 6 rounds of the second session)
      - 
    * - :doc:`flow-59 <flow-59-gates-at-placement>`
      - dac6d2d with the clock gates split at global placement (not kept)

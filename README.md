@@ -17,16 +17,20 @@ steering and bank queues, read path, track stage, register block) and the
 routing left out.
 
 **The block is not signed off.** This round changed the RTL (below), so the
-block is laid out again from commit b89b7ea. Its global routes (run flow-56)
-end without overflow, with setup missing by 2.86 ns at the slow corner
-(6,041 endpoints) in that stage's own report. Its detailed routing (run
-flow-57) got down to 36 violations of the router's checker before the
-session ended, so the routed block, its whole `make signoff` and the routed
-figures of the present RTL do not exist yet. The flow now takes strings of
-small repair buffers out at the tree stage, which gave -2.50 ns on the same
-placed block's global routes (run flow-58, not yet routed). The outline is
-fixed since the RTL freeze, where 53% starting utilization gave its die, and
-the present RTL fills 54.5% of that core.
+block is laid out again from commit b89b7ea. The flow now takes strings of
+small repair buffers out at the tree stage. On run flow-56's placed block
+(run flow-58) that gave global routes without overflow and with setup
+missing by 2.50 ns at the slow corner (5,844 endpoints, TNS -5,125 ns) in
+that stage's own report. The stock router then left 264 violations of its
+checker after its antenna round, and its second session was at 107 after
+six of its nine rounds when this was written. No fill, final database or
+whole `make signoff` of the present RTL exists yet, so the routed figures
+below are still those of the RTL before this round. Most router violations
+(84 of the 107) lie in the descriptor band south of the banks, where the tree stage's clock
+gate copies fill the standard-cell area to 95 to 101% (run flow-59, which
+also shows that splitting the gates at placement instead costs 3.5 ns of
+setup). The outline is fixed since the RTL freeze, where 53% starting
+utilization gave its die, and the present RTL fills 54.5% of that core.
 
 The figures in the table below are of run flow-54, the whole `make signoff`
 of commit 1488adb, the RTL before this round's changes, unless a row says
