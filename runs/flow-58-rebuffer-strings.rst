@@ -94,6 +94,9 @@ on fourteen.
    * - second session, after its first round
      - 114
      - 110
+   * - second session, after nine rounds
+     - 36
+     - 102
 
 The stock step took an hour longer than run flow-57's. Its first pass took
 2 h 56 min and the antenna round's pass 1 h 31 min, while run flow-59's
@@ -103,3 +106,7 @@ cores.
 Of the 264 violations after the antenna round, 205 lie in the descriptor
 band (x 800 to 1400 um, y 100 to 400 um), and 84 of the 107 after the
 second session's sixth round.
+
+The second session ended its nine rounds at 102 violations (round 7, on
+stubborn tiles, took 107 to 102). Two nets were still over the antenna
+ratio, so its antenna round put in 3 diodes and routed again.

@@ -22,11 +22,12 @@ small repair buffers out at the tree stage. On run flow-56's placed block
 (run flow-58) that gave global routes without overflow and with setup
 missing by 2.50 ns at the slow corner (5,844 endpoints, TNS -5,125 ns) in
 that stage's own report. The stock router then left 264 violations of its
-checker after its antenna round, and its second session was at 107 after
-six of its nine rounds when this was written. No fill, final database or
+checker after its antenna round. Its second session ended its nine rounds
+at 102 and was running its antenna round (3 diodes on the 2 nets still over
+the ratio) when this was written. No fill, final database or
 whole `make signoff` of the present RTL exists yet, so the routed figures
 below are still those of the RTL before this round. Most router violations
-(84 of the 107) lie in the descriptor band south of the banks, where the tree stage's clock
+(84 of 107 after the sixth round of the second session) lie in the descriptor band south of the banks, where the tree stage's clock
 gate copies fill the standard-cell area to 95 to 101% (run flow-59, which
 also shows that splitting the gates at placement instead costs 3.5 ns of
 setup). The outline is fixed since the RTL freeze, where 53% starting
