@@ -108,5 +108,5 @@ band (x 800 to 1400 um, y 100 to 400 um), and 84 of the 107 after the
 second session's sixth round.
 
 The second session ended its nine rounds at 102 violations in 31 minutes.
-Rounds 2 to 7 stayed at 107 and round 8 gave 102. Two nets were still over the antenna
+Round 3 gave 107, rounds 4 to 7 stayed there and round 8 gave 102. Two nets were still over the antenna
 ratio, so its antenna round put in 3 diodes and routed again.
