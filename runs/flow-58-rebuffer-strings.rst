@@ -108,5 +108,11 @@ band (x 800 to 1400 um, y 100 to 400 um), and 84 of the 107 after the
 second session's sixth round.
 
 The second session ended its nine rounds at 102 violations in 31 minutes.
-Round 3 gave 107, rounds 4 to 7 stayed there and round 8 gave 102. Two nets were still over the antenna
-ratio, so its antenna round put in 3 diodes and routed again.
+Round 3 gave 107, rounds 4 to 7 stayed there and round 8 gave 102. Two nets
+were still over the antenna ratio, so its antenna round took the fillers
+out, put 3 diodes in and the fillers back, and routed again. The count then
+rose to 271 after the first round and stood at 204 from the third to the
+seventh, so the antenna round cost about 100 violations for 2 antenna nets.
+The session ended during that round. The route stage wrote no stamp, and a
+resumed run starts its second session again from the stock router's
+database (264 violations, 2 antenna nets).

@@ -542,7 +542,7 @@ standard-cell area, repair buffers and taps included, macros aside.
      - -5,125
      - 
      - 0
-     - 102 (router's checker, after the 9 rounds of the second session)
+     - 204 (router's checker, in the second session's antenna round; 102 before it)
      - 
    * - :doc:`flow-59 <flow-59-gates-at-placement>`
      - dac6d2d with the clock gates split at global placement (not kept)

@@ -23,8 +23,9 @@ small repair buffers out at the tree stage. On run flow-56's placed block
 missing by 2.50 ns at the slow corner (5,844 endpoints, TNS -5,125 ns) in
 that stage's own report. The stock router then left 264 violations of its
 checker after its antenna round. Its second session ended its nine rounds
-at 102 and was running its antenna round (3 diodes on the 2 nets still over
-the ratio) when this was written. No fill, final database or
+at 102. Its antenna round then put 3 diodes on the 2 nets still over the
+ratio, with the fillers taken out and put back, and the router's next rounds
+stood at 271 and then 204 for six rounds, where this session stopped. No fill, final database or
 whole `make signoff` of the present RTL exists yet, so the routed figures
 below are still those of the RTL before this round. Most router violations
 (84 of 107 after the sixth round of the second session) lie in the descriptor band south of the banks, where the tree stage's clock
