@@ -114,5 +114,5 @@ out, put 3 diodes in and the fillers back, and routed again. The count then
 rose to 271 after the first round and stood at 204 from the third to the
 seventh, so the antenna round cost about 100 violations for 2 antenna nets.
 The session ended during that round. The route stage wrote no stamp, and a
-resumed run starts its second session again from the stock router's
-database (264 violations, 2 antenna nets).
+resumed run starts its second session again from the stock router's database
+(264 violations, 2 antenna nets).

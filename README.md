@@ -22,17 +22,19 @@ small repair buffers out at the tree stage. On run flow-56's placed block
 (run flow-58) that gave global routes without overflow and with setup
 missing by 2.50 ns at the slow corner (5,844 endpoints, TNS -5,125 ns) in
 that stage's own report. The stock router then left 264 violations of its
-checker after its antenna round. Its second session ended its nine rounds
-at 102. Its antenna round then put 3 diodes on the 2 nets still over the
-ratio, with the fillers taken out and put back, and the router's next rounds
-stood at 271, 206 and then 204 for five rounds, where this session stopped. No fill, final database or
-whole `make signoff` of the present RTL exists yet, so the routed figures
-below are still those of the RTL before this round. Most router violations
-(84 of 107 after the sixth round of the second session) lie in the descriptor band south of the banks, where the tree stage's clock
-gate copies fill the standard-cell area to 95 to 101% (run flow-59, which
-also shows that splitting the gates at placement instead costs 3.5 ns of
-setup). The outline is fixed since the RTL freeze, where 53% starting
-utilization gave its die, and the present RTL fills 54.5% of that core.
+checker after its antenna round. Its second session ended its nine rounds at
+102. Its antenna round then put 3 diodes on the 2 nets still over the ratio,
+with the fillers taken out and put back, and the router's next rounds stood
+at 271, 206 and then 204 for five rounds, where this session stopped. No
+fill, final database or whole `make signoff` of the present RTL exists yet,
+so the routed figures below are still those of the RTL before this round.
+Most router violations (84 of 107 after the sixth round of the second
+session) lie in the descriptor band south of the banks, where the tree
+stage's clock gate copies fill the standard-cell area to 95 to 101% (run
+flow-59, which also shows that splitting the gates at placement instead
+costs 3.5 ns of setup). The outline is fixed since the RTL freeze, where 53%
+starting utilization gave its die, and the present RTL fills 54.5% of that
+core.
 
 The figures in the table below are of run flow-54, the whole `make signoff`
 of commit 1488adb, the RTL before this round's changes, unless a row says
