@@ -25,7 +25,7 @@ that stage's own report. The stock router then left 264 violations of its
 checker after its antenna round. Its second session ended its nine rounds at
 102. Its antenna round then put 3 diodes on the 2 nets still over the ratio,
 with the fillers taken out and put back, and the router's next rounds stood
-at 271, 206 and then 204 for five rounds, where this session stopped. No
+at 271, 206 and then 204 for five rounds, when the run was stopped. No
 fill, final database or whole `make signoff` of the present RTL exists yet,
 so the routed figures below are still those of the RTL before this round.
 Most router violations (84 of 107 after the sixth round of the second
