@@ -66,7 +66,7 @@ cause of most of the miss.
 Detailed routing
 ----------------
 
-The next session routed the same build folder at commit dac6d2d, whose flow
+The route stage then ran in the same build folder at commit dac6d2d, whose flow
 up to global routing is that of this run. There the route stage has two
 stamps, so that the router's own database is kept for a resumed run, and
 the second router session is bounded to nine rounds and one antenna round.
@@ -113,6 +113,6 @@ were still over the antenna ratio, so its antenna round took the fillers
 out, put 3 diodes in and the fillers back, and routed again. The count then
 rose to 271 after the first round and stood at 204 from the third to the
 seventh, so the antenna round cost about 100 violations for 2 antenna nets.
-The session ended during that round. The route stage wrote no stamp, and a
+The run was stopped during that round. The route stage wrote no stamp, and a
 resumed run starts its second session again from the stock router's database
 (264 violations, 2 antenna nets).
