@@ -205,23 +205,29 @@ grt: cts
 	        grep -E "overflow|GRT-0096|^(tns|wns|worst slack)|Failing" $(LOGS)/5_1_grt.log | tee $(REPORTS)/grt_summary.txt'
 
 # Detailed routing, in two stamped steps, so that a stopped run starts again from the router's own
-# database: the stock router with its antenna round into 5_2_route.odb, then more router rounds on
-# it (flow/route_rounds.tcl, which writes 5_2_route.odb again), fill and the route stage's outputs.
-# The stamps hold ROUTE_CORES like NUM_CORES. The stock router's rounds keep the twelve threads that
-# flow/fill_cells.tcl sets.
+# database: the stock router with its antenna round, kept as 5_2_drt.odb; then more router rounds on
+# it (flow/route_rounds.tcl) into 5_2_route.odb, and when nets are still over the antenna ratio,
+# their diodes and the router's rounds again in a session of their own; then fill and the route
+# stage's outputs. The stamps hold ROUTE_CORES like NUM_CORES. The stock router's rounds keep the
+# twelve threads that flow/fill_cells.tcl sets.
 ROUTE_CORES ?= 14
 ROUTE_SETTINGS = $(SETTINGS) ROUTE_CORES=$(ROUTE_CORES)
+ROUNDS = EVB_ODB_OUT=$(RESULTS)/5_2_route.odb EVB_REPORTS=$(REPORTS) EVB_THREADS=$(ROUTE_CORES)
 drt: grt
-	@$(STAMP) $(STAMPS)/drt.sha256 $(RESULTS)/5_2_route.odb "$(ROUTE_SETTINGS)" \
+	@$(STAMP) $(STAMPS)/drt.sha256 $(RESULTS)/5_2_drt.odb "$(ROUTE_SETTINGS)" \
 	    $(STAMPS)/grt.sha256 flow/config.mk flow/fill_cells.tcl -- \
-	    $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	    sh -c '$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route && cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_drt.odb'
 
 route: drt
 	@$(STAMP) $(STAMPS)/route.sha256 $(RESULTS)/5_route.odb "$(ROUTE_SETTINGS)" \
 	    $(STAMPS)/drt.sha256 flow/config.mk flow/fill_cells.tcl flow/route_rounds.tcl -- \
-	    sh -c 'EVB_ODB=$(RESULTS)/5_2_route.odb EVB_REPORTS=$(REPORTS) EVB_THREADS=$(ROUTE_CORES) \
+	    sh -c '$(ROUNDS) EVB_ODB_IN=$(RESULTS)/5_2_drt.odb EVB_ANTENNA_REPAIR=1 \
 	            openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_2_route_rounds.log 2>&1 && \
-	        grep "Number of violations" $(LOGS)/5_2_route_rounds.log | tail -1 && \
+	        grep -E "Number of violations|^route_rounds:" $(LOGS)/5_2_route_rounds.log | tail -2 && \
+	        if [ -f $(RESULTS)/5_2_route.odb.diodes ]; then \
+	            $(ROUNDS) EVB_ODB_IN=$(RESULTS)/5_2_route.odb EVB_ANTENNA_REPAIR=0 \
+	                openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_2_route_antenna.log 2>&1 && \
+	            grep -E "Number of violations|^route_rounds:" $(LOGS)/5_2_route_antenna.log | tail -2; fi && \
 	        $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # ECO on the routed block: repair on the extracted parasitics, then the whole block routed again,
