@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SETTINGS = NUM_CORES=$(NUM_CORES) SRC_FIFO_DEPTH=$(SRC_FIFO_DEPTH)
 
-.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place cts grt drt route eco final views write-views check-views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim throughput
+.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place-legal place cts grt drt route eco final views write-views check-views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim throughput
 
 all: place
 
@@ -79,6 +79,15 @@ place-gp: floorplan
 	            grep -E "^(ok|FAIL)" $(REPORTS)/check_placed_$$mode.log; \
 	        done'
 
+# Global placement legalized without the placement repair. CI runs its checks on this database,
+# since the repair and its legalization took 13 minutes of CI's 24 (run flow-58).
+place-legal: place-gp
+	@$(STAMP) $(STAMPS)/place_legal.sha256 $(RESULTS)/3_3_place_legal.odb "$(SETTINGS)" \
+	    $(STAMPS)/place_gp.sha256 flow/place_legal.tcl -- \
+	    sh -c 'EVB_ODB_IN=$(RESULTS)/3_3_place_gp.odb EVB_ODB_OUT=$(RESULTS)/3_3_place_legal.odb \
+	        openroad -exit -no_splash -threads $(NUM_CORES) flow/place_legal.tcl > $(LOGS)/3_3_place_legal.log 2>&1 || { \
+	        tail -5 $(LOGS)/3_3_place_legal.log; exit 1; }'
+
 place: place-gp
 	@$(STAMP) $(STAMPS)/place.sha256 $(RESULTS)/3_place.odb "$(SETTINGS)" \
 	    $(STAMPS)/place_gp.sha256 flow/config.mk flow/place_repair.tcl flow/report_place.tcl flow/wire_rc.tcl -- \
@@ -88,11 +97,13 @@ place: place-gp
 # Floorplan and scan targets on the placed block; the same check must fail on a broken copy.
 FLOORPLAN_CHECK = EVB_SYNTH_ODB=$(RESULTS)/1_synth.odb EVB_FLOW_CONFIG=flow/config.mk \
     openroad -exit -no_splash tests/check_floorplan.tcl
-check-floorplan: place
+CHECKED_STAGE ?= place
+CHECKED_ODB ?= $(RESULTS)/3_place.odb
+check-floorplan: $(CHECKED_STAGE)
 	@mkdir -p $(BUILD)/fault
-	@EVB_PLACED_ODB=$(RESULTS)/3_place.odb $(FLOORPLAN_CHECK) 2>&1 | tee $(REPORTS)/check_floorplan.log | grep -E "^(ok|FAIL|check_floorplan)"; \
+	@EVB_PLACED_ODB=$(CHECKED_ODB) $(FLOORPLAN_CHECK) 2>&1 | tee $(REPORTS)/check_floorplan.log | grep -E "^(ok|FAIL|check_floorplan)"; \
 	    test $${PIPESTATUS[0]} -eq 0
-	@EVB_PLACED_ODB=$(RESULTS)/3_place.odb EVB_FAULT_ODB=$(BUILD)/fault/placed.odb \
+	@EVB_PLACED_ODB=$(CHECKED_ODB) EVB_FAULT_ODB=$(BUILD)/fault/placed.odb \
 	    openroad -exit -no_splash tests/floorplan_fault.tcl > $(BUILD)/fault/make.log 2>&1 || { \
 	    tail -5 $(BUILD)/fault/make.log; echo "check-floorplan: the broken copy could not be made"; exit 1; }
 	@if EVB_PLACED_ODB=$(BUILD)/fault/placed.odb $(FLOORPLAN_CHECK) > $(BUILD)/fault/check.log 2>&1; then \
@@ -150,8 +161,8 @@ throughput:
 	        echo "throughput: FAIL, the bank conflict counts are missing for $$phases measured phases"; exit 1; }
 
 # sign-off's early checks (constraints and taps) on the placed block
-early: place
-	signoff run signoff/evb.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+early: $(CHECKED_STAGE)
+	signoff run signoff/evb.toml --early $(CHECKED_ODB) --out build/signoff/early
 
 # RTL checks of sign-off: lock, design, bench, mutants and coverage
 function:
@@ -162,7 +173,8 @@ function:
 ci:
 	@mkdir -p build
 	@$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_pid=$$!; \
-	    $(MAKE) --no-print-directory check-withdrawn place early check-floorplan; flow_status=$$?; \
+	    $(MAKE) --no-print-directory check-withdrawn early check-floorplan \
+	        CHECKED_STAGE=place-legal CHECKED_ODB=$(RESULTS)/3_3_place_legal.odb; flow_status=$$?; \
 	    wait $$function_pid; function_status=$$?; \
 	    cat build/ci_function.log; \
 	    echo "ci: sign-off's RTL checks exit $$function_status, flow and its checks exit $$flow_status"; \

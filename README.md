@@ -119,18 +119,26 @@ CI runs `.ci/run`, which calls
     make ci
 
 That target runs the sign-off command's lock, design, bench, coverage and
-mutant checks beside the withdrawn-shape check and the flow through
+mutant checks beside the withdrawn-shape check and the flow through global
 placement, and prints their log once both have ended. After global
 placement the flow's own checks stop it on a constraint that matches
 nothing, an unconstrained endpoint, an illegal macro or an unconnected
-supply. On the placed database it then runs the sign-off command's early
-checks and the floorplan and scan target check
+supply. The global placement is then legalized without the placement
+repair (`make place-legal`), and on that database CI runs the sign-off
+command's early checks and the floorplan and scan target check
 (`tests/check_floorplan.tcl`), which must also fail on a damaged copy of the
 database. The floorplan check holds the die and core to the outline fixed
-at the RTL freeze and reports the utilization in it. CI passed on commit f3cb05f in 29 minutes 23 s, against the 20 minutes that
-the project aims at. Its log was not broken down by step. For scale, in run
-flow-58's build folder synthesis took 3 minutes, global placement with its
-timing-driven repair 11, and the repair and legalization after it 13.
+at the RTL freeze and reports the utilization in it. `make early` and
+`make check-floorplan` alone still take the repaired placement.
+
+CI passed on commit 8c54faa in 24 minutes 8 s, with the repaired
+placement, against the 20 minutes that the project aims at. There the
+sign-off command's checks take about 6 minutes beside the flow, and the
+flow's placement repair and its legalization took 13 of the flow's minutes
+in run flow-58's build folder. `make ci` with the legalized global
+placement took 21 minutes 3 s from an empty build folder here, on eight
+of the 15 cores while sign-off ran on the others, so its time on the
+whole machine is not yet measured.
 
 ## Building
 
@@ -139,6 +147,7 @@ timing-driven repair 11, and the repair and legalization after it 13.
 | `make synth` | run-time kit without the withdrawn shape, synthesis |
 | `make floorplan` | floorplan, pins, macros, scan replacement, power grid, pin order (`build/flow/evb_pin_order.csv`) |
 | `make place-gp` | global placement with the scan chains stitched, and the flow's checks |
+| `make place-legal` | that global placement legalized without the repair, for CI's checks |
 | `make place` | placement with slew, fanout and setup repair, tie cells at their loads and a buffer at each macro output, and a timing report |
 | `make cts` | clock gates split per group of up to four registers within 80 um, clock trees on the root nets with buffers up to `sg13g2_buf_8`, registers on upper tree buffers moved to leaves and buffers over fanout 8 split, early macro and divider taps, setup repair with its strings of small rebuffer cells taken out, then hold repair at the fast and slow corners and in the shift mode |
 | `make grt` | sizing, global routing on Metal2 to Metal5 (TopMetal1 joins the router's range at no capacity, so that Metal5 stays open over the banks), antenna repair, and a timing report |
