@@ -54,6 +54,11 @@ what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "the block answers only OKAY or SLVERR, whose low bit is zero"
 
+[[allow]]
+what = "constant_output"
+names = ["strag_tuser"]
+reason = "every straggler leaves whole from the orphan queue, so no packet is marked, and the bit stays as the twin of evt_tuser"
+
 # Latencies that the specification bounds, measured by the saturation run
 [[goal]]
 figure = "bench_max_bucket_decision_cycles"
