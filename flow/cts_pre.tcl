@@ -35,27 +35,44 @@ set units [$block getDbUnitsPerMicron]
 set group_size 4
 set group_span [expr {80 * $units}]
 
-# registers split across their longer side into groups of nearly equal size
-proc evb_split_sinks {sinks size span} {
-  set xs {}
-  set ys {}
+# Groups grow by merging the two whose joint box is smallest, within the size and span. Halving the
+# registers along the longer side instead gave 4,365 gates on run flow-56's placed block, 2,055 of
+# them for a single register, against 3,723 and 1,199 for this rule.
+proc evb_group_sinks {sinks size span} {
+  set groups {}
   foreach sink $sinks {
     lassign $sink iterm x y
-    lappend xs $x
-    lappend ys $y
+    lappend groups [list [list $sink] $x $y $x $y]
   }
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set count [llength $sinks]
-  if {$count <= $size && ($count == 1 || $span_x + $span_y <= $span)} {
-    return [list $sinks]
+  while {1} {
+    set best {}
+    set best_box 0
+    set count [llength $groups]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $groups $i] members_i left_i bottom_i right_i top_i
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $groups $j] members_j left_j bottom_j right_j top_j
+        if {[llength $members_i] + [llength $members_j] > $size} {
+          continue
+        }
+        set box [expr {max($right_i, $right_j) - min($left_i, $left_j) + max($top_i, $top_j) - min($bottom_i, $bottom_j)}]
+        if {$box <= $span && ($best eq "" || $box < $best_box)} {
+          set best [list $i $j]
+          set best_box $box
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best i j
+    lassign [lindex $groups $i] members_i left_i bottom_i right_i top_i
+    lassign [lindex $groups $j] members_j left_j bottom_j right_j top_j
+    set merged [list [concat $members_i $members_j] [expr {min($left_i, $left_j)}] [expr {min($bottom_i, $bottom_j)}] \
+                  [expr {max($right_i, $right_j)}] [expr {max($top_i, $top_j)}]]
+    set groups [lreplace [lreplace $groups $j $j] $i $i $merged]
   }
-  set index [expr {$span_x >= $span_y ? 1 : 2}]
-  set sorted [lsort -integer -index $index $sinks]
-  set groups [expr {max(2, ($count + $size - 1) / $size)}]
-  set half [expr {($count * (($groups + 1) / 2) + $groups - 1) / $groups}]
-  return [concat [evb_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-                 [evb_split_sinks [lrange $sorted $half end] $size $span]]
+  return [lmap group $groups {lindex $group 0}]
 }
 
 set gates 0
@@ -81,7 +98,7 @@ foreach inst [$block getInsts] {
   }
   incr gates
   set number 0
-  foreach group [evb_split_sinks $sinks $group_size $group_span] {
+  foreach group [evb_group_sinks $sinks $group_size $group_span] {
     set sum_x 0
     set sum_y 0
     foreach sink $group {
