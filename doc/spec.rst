@@ -1034,7 +1034,7 @@ The block as built
 ------------------
 
 This section gives the sizes and margins of the closing block, measured on
-the routed block of run flow-54 (commit 1488adb). The block is not signed
+the routed block of run flow-58 (commit dc0daad). The block is not signed
 off, and the misses below are on the pending list.
 
 .. list-table::
@@ -1048,46 +1048,51 @@ off, and the misses below are on the pending list.
      - 2434.92 by 1521.83 um (3.706 mm2), core 2399.52 by 1481.76 um, fixed at the RTL freeze
    * - standard cells
      - about 32,000
-     - 64,607 at synthesis, 1.82 mm2 placed with the tree, repair buffers, ties and taps
+     - 67,501 at synthesis, 103,800 routed with the tree, gate copies, repair buffers, diodes, ties and taps (1.87 mm2)
    * - banks
      - four strips in the middle band
      - lower left corners at x 112.3, 506.4, 1575.4 and 1969.4 um, y 302.4 um, each 191.3 by 784.5 um
    * - signal wire
      - Metal2 to Metal5
-     - 9.21 m routed (Metal2 2.04, Metal3 3.01, Metal4 1.58, Metal5 2.59 m)
+     - 8.72 m routed (Metal2 1.97, Metal3 2.91, Metal4 1.46, Metal5 2.39 m)
    * - ``core_clk`` tree
      - skew 0.4 ns
-     - insertion 2.776 ns mean at the slow corner (2.470 to 3.148 ns, skew 0.678 ns), 1.215 ns at the fast corner (skew 0.318 ns)
+     - insertion 2.938 ns mean at the slow corner (2.617 to 3.268 ns, skew 0.651 ns), 1.298 ns at the fast corner (skew 0.288 ns)
    * - ``link_clk`` tree
      - skew 0.4 ns
-     - 2.015 ns mean at the slow corner (skew 0.542 ns), 0.897 ns at the fast corner (0.246 ns)
+     - 1.581 ns mean at the slow corner (skew 0.339 ns), 0.685 ns at the fast corner (0.145 ns)
    * - ``reg_clk`` tree
      - at the ``core_clk`` mean
-     - 3.561 ns at the slow corner, 0.79 ns after the ``core_clk`` mean; skew 0.014 ns
+     - 3.814 ns at the slow corner, 0.88 ns after the ``core_clk`` mean; skew 0.094 ns
    * - macro lead
      - 0.7 +- 0.25 ns at the slow corner
-     - 0.57 to 0.64 ns
+     - 0.60 to 0.75 ns, except the link table's 0.444 ns
    * - port register skew
      - sign-off's 0.5 ns
-     - 0.200 ns on ``core_clk``, 0.409 ns on ``link_clk`` (its bar is 0.75 ns)
+     - 0.198 ns on ``core_clk``, 0.240 ns on ``link_clk`` (its bar is 0.75 ns)
    * - setup, slow corner
      - slack >= 0 at 8.5 ns
-     - -1.25 ns on 1,225 of 32,896 endpoints; typical and fast corners met
+     - -2.62 ns on 5,138 of 33,711 endpoints; typical and fast corners met
    * - hold
      - slack >= 0
-     - met in both modes (+0.002 ns at the fast corner)
+     - -0.002 ns at the fast corner at one data pin of the descriptor table SRAM, met elsewhere
    * - static IR drop
      - 3% per rail, shared with the hub
-     - 0.234% on ``VDD`` (2.81 mV), 0.159% on ``VSS`` (1.91 mV)
+     - 0.18% on ``VDD`` (2.18 mV), 0.14% on ``VSS`` (1.66 mV)
    * - power
      - 
-     - 110.9 mW on the workload at the typical corner
+     - 113.2 mW on the workload at the typical corner
 
-The setup misses come from the lookup, which fills the west column and
-channel A as well as the centre. On run flow-47, 2,572 of the 3,000 worst
-paths had a net across bank 1, the global routes ran 1.37 times the
-half-perimeter length, and the slack fell from -0.08 ns on placement
-parasitics to -2.28 ns on the global routes.
+Half of the failing setup endpoints are the clock gate enables of the 64
+descriptors (2,547 of 5,138). Each enable is decoded from the lookup's
+decision in the same cycle, and its gate copies are clocked a gate delay
+ahead of the registers. The worst paths also carry small repair cells that
+drive 100 to 220 fF once routed, up to 1.8 ns of slew. The descriptors'
+registers lie next to their read multiplexers rather than next to each
+other, so a gate has one to four of its registers in each 80 um group, and
+the gate copies (4,015 on this block) take the descriptor band south of the
+link table to 95 to 101% of its standard-cell area. The router left its
+last 102 violations there.
 
 Up to run flow-50 the flow estimated wires with the platform's figures, which
 give Metal5 0.086 fF/um. Sign-off's extraction gives 0.218 fF/um there and
@@ -1097,15 +1102,15 @@ were no longer than their global routes. That run ended the global-route
 stage at -1.31 ns and the routed block at -3.65 ns. The flow now uses
 figures fitted to the extraction of a routed block (``flow/fit_wire_rc.py``
 writes ``flow/wire_rc.tcl``). On run flow-54 the extracted capacitance of the
-long nets is within 1% of the estimate, and the routed block misses setup by
-1.25 ns on 1,225 endpoints. Its worst paths are the lookup's walk into its
-L3 registers, 21 gates and 17 buffers deep, so what is left is logic depth.
+long nets was within 1% of the estimate.
 
-The bank queues and capture registers of banks 0 and 1 are placed in the
-south band at x 1,500 to 1,700 um, more than 800 um from their banks, so
-each bank's data-in, address and data-out nets run that far. A few of them,
-rerouted after the repair on the global routes, go round the banks and give
-the slew misses on bank 1's data-in pins. The router's last shorts lay on
+On run flow-54 the bank queues and capture registers of banks 0 and 1 were
+placed in the south band at x 1,500 to 1,700 um, more than 800 um from their
+banks, so each bank's data-in, address and data-out nets ran that far. A few
+of them, rerouted after the repair on the global routes, went round the
+banks and gave the slew misses on bank 1's data-in pins. Run flow-58 misses
+the SRAM pins' slew limit on 9 pins, at the link table's and bank 1's
+data-in. The router's last shorts lay on
 Metal5 over the banks until the route stage ran the router again in a
 session of its own (section Floorplan).
 

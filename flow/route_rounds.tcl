@@ -13,8 +13,7 @@ set_thread_count $::env(EVB_THREADS)
 set_routing_layers -signal Metal2-Metal5
 
 # Nine rounds (0 to 8). On run flow-57's block they took 307 violations to 36 in 45 minutes, 26 of
-# them in round 7, and each later stubborn round took about as long for a few violations. Further
-# rounds come from running this step again on its own database (remove the route stamp).
+# them in round 7, and each later stubborn round took about as long for a few violations.
 detailed_route -output_drc $::env(EVB_REPORTS)/5_route_drc.rpt -output_maze $::env(EVB_ODB_OUT).maze.log \
   -droute_end_iter 8 -verbose 1 -drc_report_iter_step 5
 

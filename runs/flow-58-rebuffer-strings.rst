@@ -116,3 +116,109 @@ seventh, so the antenna round cost about 100 violations for 2 antenna nets.
 The run was stopped during that round. The route stage wrote no stamp, and a
 resumed run starts its second session again from the stock router's database
 (264 violations, 2 antenna nets).
+Route stage resumed, and the whole sign-off
+-------------------------------------------
+
+The counts of the stopped antenna round doubled in every class in its first
+round (Metal2 spacing 25 to 50, Metal2 shorts 38 to 76, Metal5 shorts 27 to
+54) while the wire length stayed the same, which points at the router
+counting again what its earlier call in the same session had found. At
+commit dc0daad the route stage therefore writes its database after the
+second session's nine rounds, puts the diodes in with the fillers lifted
+and writes again, and routes the diodes' nets in a new session.
+
+The resumed run started again from the stock router's database (264
+violations, 2 antenna nets) at 14 threads. Its rounds repeated those of the
+stopped run (110, then 107, then 102 after nine rounds). The antenna check
+found 2 nets over the ratio and the new session started at 169, stood at
+102 from its third round, and ended its nine rounds there with one net
+still over the ratio. The route stage took 86 minutes, fill and the final
+database 8 more, and ``make signoff`` (commit dc0daad) 2 h 13 min for
+``signoff run`` and 11 minutes for the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item (slow corner unless named)
+     - flow-54 (commit 1488adb, the RTL before the defect fixes)
+     - flow-58 (commit dc0daad)
+   * - setup
+     - -1.253 ns, 1,225 endpoints, TNS -438 ns
+     - -2.625 ns, 5,138 of 33,711 endpoints, TNS -3,587 ns
+   * - setup, typical and fast corners
+     - +1.27 and +2.20 ns
+     - +1.57 and +2.49 ns
+   * - hold
+     - met at every corner (+0.002 ns fast)
+     - -0.002 ns at the fast corner, one SRAM data pin
+   * - router's checker, routing check, LVS
+     - 0, pass, pass
+     - 102, 98 violations with 34 shorts, 23 shorts
+   * - the kit's decks
+     - 0 of 862 rules
+     - 21 violations of 4 rules, at the router's errors
+   * - antennas
+     - none
+     - 1 net (ratio 430.76 against 200)
+   * - slew and capacitance
+     - 60 and 15 pins
+     - 9 and 2 pins
+   * - clock slew at register pins (typical)
+     - 151.46 ps at one pin, against 150
+     - met
+   * - core_clk skew over all registers (own report)
+     - 0.678 ns
+     - 0.651 ns
+   * - standard-cell area, wire length, power (typical)
+     - 1.818 mm2, 9.21 m, 110.9 mW
+     - 1.872 mm2, 8.72 m, 113.2 mW
+   * - verdict
+     - SIGNOFF FAIL, 26 passed
+     - SIGNOFF FAIL, 21 passed
+
+The verdict line and the target's own summary:
+
+.. code-block:: text
+
+   SIGNOFF FAIL evb (not signed off): 21 passed; failed: structure, routing, antenna, drc, lvs, clocks, record; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Of the failed checks, ``clocks`` failed only on the stale pending row of
+run flow-54's clock slew, which is now removed, ``record`` on the figures of
+run flow-54 in ``runs/signoff.csv``, now written again from this block, and
+``structure`` on ``strag_tuser``, an output that the RTL holds at 0 since
+the straggler changes, now listed with its reason (the structure check then
+passes, run alone on this database at commit 4341afe). Routing, LVS and the
+kit's decks fail on the router's errors in the descriptor band, and the
+antenna check on one net.
+
+Of the 5,138 failing setup endpoints, 2,547 are clock gate enables of the
+descriptors (TNS -2,319 ns). The worst path runs from ``ap_select[3]`` to a
+copy of descriptor 57's chain gate, and most of its 9.6 ns lies in small
+cells that drive long routed nets::
+
+     7  202.7510    1.0345    0.9137    4.5838 v place51523/X (sg13g2_buf_1)
+     1  102.0054    1.8282    1.5855    6.4139 v _065581_/Y (sg13g2_nand4_1)
+     8  187.1629    0.9579    0.8242   10.0112 v fanout57390/X (sg13g2_buf_1)
+     8  216.5914    1.3552    1.2599   13.2036 ^ fanout57351/X (sg13g2_buf_1)
+                                       -2.6247   slack (VIOLATED)
+
+Sizing those drivers on the routed block would recover much of that path,
+which is the work of an ECO stage. The flow's ECO (``make eco``) routes the
+whole block again, which took hours and added router errors on run flow-43.
+
+The gate-level bench on the final netlist, sign-off's ``gatesim``, passed
+all 24 of its runs, and its four ``saturation`` runs printed a bucket
+decision of 5 cycles, a release read of 4 and 1000 writes and reads per
+1000 cycles, as the bench on the RTL did. Its cells have no delays.
+
+``make signoff`` ran every check and then failed, as the target must on a
+failing sign-off. After the verdict the clock report failed on the skew of
+``core_clk`` (0.651 ns at the slow corner) and the lead of the link table's
+clock pins (0.444 ns), its fault check failed on the placed block as it
+must, the scan shift simulation passed through all eight chains and the
+four-state run passed. The target ended with exit status 2:
+
+.. code-block:: text
+
+   signoff: verdict 'SIGNOFF FAIL', 4 pending rows, failed: signoff-run check-clocks verdict
+   make: *** [Makefile:316: signoff] Error 1

@@ -536,19 +536,28 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 36 (router's checker, after 9 rounds of the second session)
      - 
    * - :doc:`flow-58 <flow-58-rebuffer-strings>`
-     - branch of 409947d: small rebuffer strings out at the tree stage; routed at dac6d2d
-     - detailed routing, second router session
-     - -2.50 (global routes)
-     - -5,125
-     - 
+     - branch of 409947d: small rebuffer strings out at the tree stage; routed at dac6d2d and dc0daad
+     - GDS, whole sign-off at dc0daad
+     - -2.62
+     - -3,587
+     - -0.002 at the fast corner, one SRAM data pin, both modes (routed)
      - 0
-     - 204 (router's checker, in the second session's antenna round; 102 before it)
-     - 
+     - 102 (router's checker); routing check 98 with 34 shorts, LVS 23 shorts, decks 21
+     - 1,871,587
    * - :doc:`flow-59 <flow-59-gates-at-placement>`
      - dac6d2d with the clock gates split at global placement (not kept)
      - global route, from run flow-58's floorplan
      - -6.05 (global routes)
      - -14,413
+     - 
+     - 0
+     - not run
+     - 
+   * - :doc:`flow-61 <flow-61-gate-groups>`
+     - a7ffb25 (dc0daad with the gate copies grouped by smallest joint box)
+     - global route, from run flow-58's placed block
+     - -2.71 (global routes)
+     - -3,722
      - 
      - 0
      - not run

@@ -10,47 +10,35 @@ seven SRAM macros.
 
 ![Routed block](runs/evb_routed.png)
 
-The picture is the routed block of run flow-54 (commit 1488adb), drawn from
-its database with the commands of `make picture-routed`: the macros in grey, the standard
-cells coloured by unit (ports, lookup and descriptors, allocator, write
-steering and bank queues, read path, track stage, register block) and the
-routing left out.
+The picture is the routed block of run flow-58 (commit dc0daad), drawn from
+its database with the commands of `make picture-routed`: the macros in grey,
+the standard cells coloured by unit (ports, lookup and descriptors,
+allocator, write steering and bank queues, read path, track stage, register
+block) and the routing left out.
 
-**The block is not signed off.** This round changed the RTL (below), so the
-block is laid out again from commit b89b7ea. The flow now takes strings of
-small repair buffers out at the tree stage. On run flow-56's placed block
-(run flow-58) that gave global routes without overflow and with setup
-missing by 2.50 ns at the slow corner (5,844 endpoints, TNS -5,125 ns) in
-that stage's own report. The stock router then left 264 violations of its
-checker after its antenna round. Its second session ended its nine rounds at
-102. Its antenna round then put 3 diodes on the 2 nets still over the ratio,
-with the fillers taken out and put back, and the router's next rounds stood
-at 271, 206 and then 204 for five rounds, when the run was stopped. No
-fill, final database or whole `make signoff` of the present RTL exists yet,
-so the routed figures below are still those of the RTL before this round.
-Most router violations (84 of 107 after the sixth round of the second
-session) lie in the descriptor band south of the banks, where the tree
-stage's clock gate copies fill the standard-cell area to 95 to 101% (run
-flow-59, which also shows that splitting the gates at placement instead
-costs 3.5 ns of setup). The outline is fixed since the RTL freeze, where 53%
-starting utilization gave its die, and the present RTL fills 54.5% of that
-core.
+**The block is not signed off.** The present RTL, with this round's changes
+below, was laid out as run flow-58 and taken through the whole `make
+signoff` at commit dc0daad. Setup misses by 2.62 ns at the slow corner
+(5,138 of 33,711 endpoints, TNS -3,587 ns) and is met at the typical and
+fast corners. Half of the failing endpoints are the clock gate enables of
+the 64 descriptors, behind the lookup's decision and small repair cells that
+drive up to 0.22 pF once routed. Hold misses by 2 ps at one SRAM data pin at
+the fast corner. The detailed router left 102 violations of its checker,
+most of them in the descriptor band south of the banks, where the tree
+stage's clock gate copies fill the standard-cell area to 95 to 101%. There
+sign-off's routing check finds 98 violations, its LVS 23 shorts and the
+kit's decks 21 violations, and one net is still over the antenna ratio. The
+verdict was SIGNOFF FAIL with 21 checks passed. The best setup figure so far
+is still run flow-54's -1.25 ns, on the RTL before this round's changes.
+Five attempts of different kinds have missed setup after routing, and the
+open items, each with its figure and cause, are in `signoff/pending`.
 
-The figures in the table below are of run flow-54, the whole `make signoff`
-of commit 1488adb, the RTL before this round's changes, unless a row says
-otherwise. There setup missed by 1.25 ns at the slow corner (1,225
-endpoints, TNS -438 ns) and was met at the typical and fast corners, hold
-was met in both modes at every corner, the router left no violation and no
-antenna violation, and sign-off's routing, LVS and the kit's decks passed
-(density not checked). Slew, capacitance and fanout limits were broken on a
-few pins (60, 15 and 2 at the slow corner), one register clock pin had 151
-ps of clock slew against 150 ps, and the verdict was SIGNOFF FAIL with 26
-checks passed. Four attempts of different kinds have missed setup after
-routing: repair on the global routes (run flow-32), an ECO on the routed
-block (run flow-43), a narrower west column and channel A (runs flow-45 and
-flow-46), and wire figures fitted to the extraction (run flow-54), which
-gave the best figure so far. The open items, each with its figure and
-cause, are in `signoff/pending`.
+Since run flow-58, the tree stage groups the registers of each clock gate
+by merging the closest groups (run flow-61, 642 fewer gate copies and a
+third less negative slack at global routing, 0.21 ns worse at the worst
+endpoint). No layout of that flow has been routed yet. The outline is fixed
+since the RTL freeze, where 53% starting utilization gave its die, and the
+present RTL fills 54.5% of that core.
 
 This round of work changed the following. The design review's table keeps
 each case as findings D1 to D5, and the specification's RTL freeze table
@@ -76,6 +64,11 @@ each change with its reason.
 - The tree stage moves registers that the tree builder hung on an upper
   tree buffer to the nearest leaf, and splits clock buffers over the fanout
   limit of 8 (`flow/clock_leaves.tcl`).
+- The route stage routes the diodes of its last antenna round in a new
+  router session, since a second call of the router in one session counted
+  every violation twice (run flow-58).
+- CI runs its early and floorplan checks on the legalized global placement,
+  without the placement repair.
 - The interface document and the integration notes were corrected where
   they were false or left the ports' behaviour open: the full source rate
   from 6 beats, the rate at `SRC_FIFO_DEPTH` 4, the register fields and
@@ -84,30 +77,34 @@ each change with its reason.
 
 ## Targets and measured results
 
-Routed figures are from the whole `make signoff` of run flow-54 on commit
-1488adb, from an empty build folder, unless the row says otherwise.
+Routed figures are from the whole `make signoff` of run flow-58 at commit
+dc0daad, unless the row says otherwise. That build folder was filled stage
+by stage over several sessions: synthesis to placement at commit b89b7ea, the
+tree stage and global routing on a branch with the same inputs as dc0daad,
+and detailed routing from dac6d2d on. Each stage's inputs equal those of
+dc0daad, as their content stamps show, so the stages were not run again.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | routed: -1.25 ns WNS, 1,225 of 32,896 endpoints, TNS -438 ns (not met, and the best figure so far; run flow-50 had -3.65 ns); typical +1.27 ns and fast +2.20 ns (met); recovery met | 1488adb, flow-54 |
-| hold, fast and slow corners | >= 0 | routed, both modes: +0.105 ns slow, +0.042 ns typical, +0.002 ns fast (met) | 1488adb, flow-54 |
-| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | met: worst link_clk path +6.93 ns, reg_clk +3.88 ns at the slow corner | 1488adb, flow-54 |
-| scan shift at 25 MHz | setup and hold met | met (hold +0.002 ns at the fast corner) | 1488adb, flow-54 |
-| static IR drop | within 3% per rail | 0.23% (2.81 mV) worst on `VDD`, 0.16% (1.91 mV) on `VSS`, sign-off's static analysis with the workload's activity and ideal supplies at the TopMetal2 pins (met) | 1488adb, flow-54 |
-| power | (no target; the workload's activity) | 110.9 mW at the typical corner: internal 77.4, switching 33.5, leakage 0.03 mW | 1488adb, flow-54 |
-| DRC and LVS | no violation (IHP: no waiver) | the kit's decks: 0 of 862 rules (density not checked); router's checker 0; sign-off's routing check and LVS pass (met, density aside) | 1488adb, flow-54 |
-| antennas | no violation | none (met; 15 nets on run flow-50) | 1488adb, flow-54 |
-| clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the SPEF: core_clk 0.678 ns slow (not met), 0.318 ns fast; link_clk 0.542 ns slow (not met), 0.246 ns fast; reg_clk 0.014 ns; macro leads 0.57 to 0.64 ns at the slow corner (met); sign-off: port register skew passes (core_clk 0.200 ns), clock slew 151.46 ps at one register clock pin at the typical corner against 150 ps (not met) | 1488adb, flow-54 |
-| outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | 1488adb, flow-54 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | routed: -2.62 ns WNS, 5,138 of 33,711 endpoints, TNS -3,587 ns (not met); the best figure so far is -1.25 ns on run flow-54 (1488adb, the RTL before this round); typical +1.57 ns and fast +2.49 ns (met); recovery met (+0.13 ns) | dc0daad, flow-58 |
+| hold, fast and slow corners | >= 0 | routed, both modes: -0.002 ns at the fast corner at one SRAM data pin, `u_lookup.u_desc_table.u_sram/A_DIN[4]` (not met); +0.017 ns slow, +0.024 ns typical | dc0daad, flow-58 |
+| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | met: worst link_clk path +7.96 ns, reg_clk +3.48 ns at the slow corner | dc0daad, flow-58 |
+| scan shift at 25 MHz | setup and hold met | setup met (+23.2 ns); hold -0.002 ns at the fast corner, at the same SRAM pin (not met) | dc0daad, flow-58 |
+| static IR drop | within 3% per rail | 0.18% (2.18 mV) worst on `VDD`, 0.14% (1.66 mV) on `VSS`, sign-off's static analysis with the workload's activity and ideal supplies at the TopMetal2 pins (met) | dc0daad, flow-58 |
+| power | (no target; the workload's activity) | 113.2 mW at the typical corner: internal 79.9, switching 33.3, leakage 0.03 mW | dc0daad, flow-58 |
+| DRC and LVS | no violation (IHP: no waiver) | the kit's decks: 21 violations of 4 rules (M2.a, M2.b, M3.b, M4.b), all at the router's errors in the descriptor band (density not checked); router's checker 102; sign-off's routing check 98 violations with 34 shorts, LVS 23 shorts (not met) | dc0daad, flow-58 |
+| antennas | no violation | one net over the ratio, 430.76 against 200 (not met) | dc0daad, flow-58 |
+| clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the SPEF: core_clk 0.651 ns slow (not met), 0.288 ns fast; link_clk 0.339 ns slow, 0.145 ns fast; reg_clk 0.094 ns; macro leads 0.60 to 0.75 ns at the slow corner, but the link table's 0.444 ns (not met); sign-off's clock check passes (clock slew at register pins and port register skew) | dc0daad, flow-58 |
+| outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | dc0daad, flow-58 |
 | utilization at floorplan | 53% starting (synthesized cells and macros) | 53% gave the outline at the RTL freeze (run flow-29), fixed since then; in that core the present RTL fills 54.5% (`make check-floorplan` on run flow-56's placed block; this round's RTL changes added 39,773 um2 of cells), 1488adb filled 53.4% | b89b7ea, flow-56; 1488adb, `make ci` |
-| pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | 1488adb, `make ci` |
-| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed on Metal2 to Metal5; the global router's range also names TopMetal1, at no capacity | 1488adb, flow-54 |
-| cells | about 32,000 planned | 67,501 at synthesis (1.173 mm2), twice the plan; 64,607 on 1488adb, with 1.82 mm2 of standard cells routed | b89b7ea, flow-56; 1488adb, flow-54 |
-| bucket decision latency | at most 5 cycles | 5 on the RTL, measured by `DECISION_MAX` from a header's first grant to the route that ends its lookup, in every bench run while a descriptor is free; a header that waits for a free descriptor with all 64 in use reads above 5, as the `capacity` run requires | b89b7ea (sign-off bench) |
-| release read latency | at most 4 cycles | 4 on the RTL; the gate-level bench on the final netlist passes | 1488adb, flow-54 (sign-off bench and gate-level bench) |
-| sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL, with 244 bank conflicts per 1000 cycles (`make throughput`); the gate-level bench on the final netlist passes | 1488adb, flow-54 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
-| withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | 1488adb, `make ci` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL at flow-54, not signed off: 26 checks passed (among them drc, lvs, routing, equiv, gatesim, crossings, grid, ir, power, macros, mutants, goals, record and rtl); slack and electrical open; clocks failed on the clock slew of one pin, antenna on its pending row alone, which is now removed | 1488adb, flow-54 (the whole `make signoff`) |
+| pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | b2c1e2f, `make ci` |
+| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed on Metal2 to Metal5 (1.97, 2.91, 1.46 and 2.39 m); the global router's range also names TopMetal1, at no capacity | dc0daad, flow-58 |
+| cells | about 32,000 planned | 67,501 at synthesis (1.173 mm2), twice the plan; 103,800 routed, fill aside, with 1.87 mm2 of standard cells | b89b7ea and dc0daad, flow-58 |
+| bucket decision latency | at most 5 cycles | 5 on the RTL and 5 on the final netlist (sign-off's gate-level bench, four `saturation` runs, cells without delays), measured by `DECISION_MAX` from a header's first grant to the route that ends its lookup, in every bench run while a descriptor is free; a header that waits for a free descriptor with all 64 in use reads above 5, as the `capacity` run requires | dc0daad, flow-58 (sign-off bench and gate-level bench) |
+| release read latency | at most 4 cycles | 4 on the RTL and on the final netlist | dc0daad, flow-58 (sign-off bench and gate-level bench) |
+| sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL and on the final netlist; 244 bank conflicts per 1000 cycles on the RTL before the straggler changes (`make throughput`) | dc0daad, flow-58 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
+| withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | b2c1e2f, `make ci` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL at flow-58, not signed off: 21 checks passed (among them equiv, gatesim, crossings, grid, ir, power, macros, mutants, goals and rtl); slack and electrical open; routing, lvs, drc and antenna failed on the router's errors; structure failed on `strag_tuser`, since listed with its reason (the check then passes, run alone at 4341afe); clocks failed only on flow-54's stale pending row and record on flow-54's figures, both since renewed | dc0daad, flow-58 (the whole `make signoff`) |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the bench runs of `design.json` on the RTL.
@@ -151,7 +148,7 @@ whole machine is not yet measured.
 | `make place` | placement with slew, fanout and setup repair, tie cells at their loads and a buffer at each macro output, and a timing report |
 | `make cts` | clock gates split per group of up to four registers within 80 um, clock trees on the root nets with buffers up to `sg13g2_buf_8`, registers on upper tree buffers moved to leaves and buffers over fanout 8 split, early macro and divider taps, setup repair with its strings of small rebuffer cells taken out, then hold repair at the fast and slow corners and in the shift mode |
 | `make grt` | sizing, global routing on Metal2 to Metal5 (TopMetal1 joins the router's range at no capacity, so that Metal5 stays open over the banks), antenna repair, and a timing report |
-| `make drt`, `make route`, `make final` | detailed routing with fillers, twelve rounds on twelve threads and one antenna round with the fillers lifted (`drt`, stamped on its own, so that a stopped run starts again from its database), then the router again on its routed block in a session of its own for nine rounds and at most one more antenna round, on `ROUTE_CORES` threads (14 by default, held in the stamps), fill and the route stage's outputs (`route`); then the final database, netlist, SPEF and GDS. Removing the route stamp and running `make route` again gives more rounds on the same database |
+| `make drt`, `make route`, `make final` | detailed routing with fillers, twelve rounds on twelve threads and one antenna round with the fillers lifted, kept as `5_2_drt.odb` (`drt`, stamped on its own, so that a stopped run starts again from its database); then the router again on that database in a session of its own for nine rounds, and where nets are still over the antenna ratio, their diodes and nine more rounds in another session, on `ROUTE_CORES` threads (14 by default, held in the stamps), fill and the route stage's outputs (`route`); then the final database, netlist, SPEF and GDS |
 | `make eco` | ECO on the routed database (`flow/eco.tcl`, from `5_3_fillcell.odb`): repair on extracted parasitics at the slow corner, legalization, fillers, a new global route and detailed routing of the whole block, into `5_4_eco.odb` (the repaired database before routing in `5_4_eco_repaired.odb`); not in the chain to the final stage, since its run on run flow-41's block gained 0.12 ns and left more router violations |
 | `make views` | hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlists with and without physical cells, SDC per mode, pin order), then `make check-views`, which holds them to each other and must fail on a copy with a port removed; `make write-views check-views VIEWS_FROM=...` takes another run's final database (run on run flow-36's routed block: the views agree, and the damaged copy fails) |
 | `make signoff` | the whole `signoff run` on the final database, then the own checks below (over three hours, most of it in the kit's rule decks); fails unless the verdict is PASS, or OPEN with pending rows, and every own check passed |
