@@ -24,7 +24,7 @@ fast corners. Half of the failing endpoints are the clock gate enables of
 the 64 descriptors, behind the lookup's decision and small repair cells that
 drive up to 0.22 pF once routed. Hold misses by 2 ps at one SRAM data pin at
 the fast corner. The detailed router left 102 violations of its checker,
-most of them in the descriptor band south of the banks, where the tree
+most of them in the descriptor band south of the link table, where the tree
 stage's clock gate copies fill the standard-cell area to 95 to 101%. There
 sign-off's routing check finds 98 violations, its LVS 23 shorts and the
 kit's decks 21 violations, and one net is still over the antenna ratio. The
@@ -65,8 +65,9 @@ each change with its reason.
   tree buffer to the nearest leaf, and splits clock buffers over the fanout
   limit of 8 (`flow/clock_leaves.tcl`).
 - The route stage routes the diodes of its last antenna round in a new
-  router session, since a second call of the router in one session counted
-  every violation twice (run flow-58).
+  router session. A second call of the router in the same session doubled
+  its count of every kind of violation, and a new session did not (run
+  flow-58).
 - CI runs its early and floorplan checks on the legalized global placement,
   without the placement repair.
 - The interface document and the integration notes were corrected where
@@ -149,7 +150,7 @@ whole machine is not yet measured.
 | `make cts` | clock gates split per group of up to four registers within 80 um, clock trees on the root nets with buffers up to `sg13g2_buf_8`, registers on upper tree buffers moved to leaves and buffers over fanout 8 split, early macro and divider taps, setup repair with its strings of small rebuffer cells taken out, then hold repair at the fast and slow corners and in the shift mode |
 | `make grt` | sizing, global routing on Metal2 to Metal5 (TopMetal1 joins the router's range at no capacity, so that Metal5 stays open over the banks), antenna repair, and a timing report |
 | `make drt`, `make route`, `make final` | detailed routing with fillers, twelve rounds on twelve threads and one antenna round with the fillers lifted, kept as `5_2_drt.odb` (`drt`, stamped on its own, so that a stopped run starts again from its database); then the router again on that database in a session of its own for nine rounds, and where nets are still over the antenna ratio, their diodes and nine more rounds in another session, on `ROUTE_CORES` threads (14 by default, held in the stamps), fill and the route stage's outputs (`route`); then the final database, netlist, SPEF and GDS |
-| `make eco` | ECO on the routed database (`flow/eco.tcl`, from `5_3_fillcell.odb`): repair on extracted parasitics at the slow corner, legalization, fillers, a new global route and detailed routing of the whole block, into `5_4_eco.odb` (the repaired database before routing in `5_4_eco_repaired.odb`); not in the chain to the final stage, since its run on run flow-41's block gained 0.12 ns and left more router violations |
+| `make eco` | ECO on the routed database (`flow/eco.tcl`, from `5_3_fillcell.odb`): repair on extracted parasitics at the slow corner, legalization, fillers, a new global route and detailed routing of the whole block, into `5_4_eco.odb` (the repaired database before routing in `5_4_eco_repaired.odb`); not in the chain to the final stage, since its one complete run, at commit 49c1543 on run flow-41's block, gained 0.12 ns and left more router violations; it has not been run on a later block |
 | `make views` | hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlists with and without physical cells, SDC per mode, pin order), then `make check-views`, which holds them to each other and must fail on a copy with a port removed; `make write-views check-views VIEWS_FROM=...` takes another run's final database (run on run flow-36's routed block: the views agree, and the damaged copy fails) |
 | `make signoff` | the whole `signoff run` on the final database, then the own checks below (over three hours, most of it in the kit's rule decks); fails unless the verdict is PASS, or OPEN with pending rows, and every own check passed |
 | `make check-clocks` | insertion delay and skew of every clock and the macro lead on the final database and its SPEF (`flow/report_clocks.tcl`); `make check-clocks-fault` shows it failing on the placed block |
@@ -178,11 +179,14 @@ committed. `signoff run signoff/evb.toml --release` on that commit gave
 SIGNOFF FAIL: 23 checks passed, record among them, and the seven open items
 failed, as a release run takes no pending row.
 
-Main has moved on from the release: the closing run is now run flow-54, and
+Main has moved on from the release: the closing run is now run flow-58, and
 `runs/signoff.csv` holds its main figures, written by `signoff run ...
---record` (its own `--out`) on its final database (setup -1.253 ns, 9.21 m of
-wire, 110.9 mW). No release run, `make views` or views check was run on the
-blocks of runs flow-50 to flow-54.
+--record --only ...` (its own `--out`, with every check that gives a
+recorded figure) on its final database at commit 4341afe (setup -2.625 ns,
+8.72 m of wire, 113.2 mW). No release run, `make views` or views check was
+run on the blocks of runs flow-50 to flow-58. The integration notes give the
+figures of the release's block, except the measured latencies and rates,
+which are from run flow-58.
 
 ## Tools
 
