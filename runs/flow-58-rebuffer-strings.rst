@@ -205,6 +205,11 @@ cells that drive long routed nets::
 Sizing those drivers on the routed block would recover much of that path,
 which is the work of an ECO stage. The flow's ECO (``make eco``) routes the
 whole block again, which took hours and added router errors on run flow-43.
+A probe outside the flow read the final database with sign-off's slow SPEF
+(-2.62 ns, TNS -3,586 ns, as sign-off found) and ran the setup repair with
+sizing and pin swaps alone. The repair stopped with ``Signal 11 received``
+before its first move, with and without placement estimates loaded under
+the SPEF, so the gain of sizing is not measured.
 
 The gate-level bench on the final netlist, sign-off's ``gatesim``, passed
 all 24 of its runs, and its four ``saturation`` runs printed a bucket
