@@ -79,8 +79,8 @@ place-gp: floorplan
 	            grep -E "^(ok|FAIL)" $(REPORTS)/check_placed_$$mode.log; \
 	        done'
 
-# Global placement legalized without the placement repair. CI runs its checks on this database,
-# since the repair and its legalization took 13 minutes of CI's 24 (run flow-58).
+# Global placement legalized without the placement repair. CI runs its checks on this database:
+# the repair and its legalization took 13 minutes in run flow-58, and CI took 24 with them.
 place-legal: place-gp
 	@$(STAMP) $(STAMPS)/place_legal.sha256 $(RESULTS)/3_3_place_legal.odb "$(SETTINGS)" \
 	    $(STAMPS)/place_gp.sha256 flow/place_legal.tcl -- \

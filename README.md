@@ -129,14 +129,10 @@ database. The floorplan check holds the die and core to the outline fixed
 at the RTL freeze and reports the utilization in it. `make early` and
 `make check-floorplan` alone still take the repaired placement.
 
-CI passed on commit 8c54faa in 24 minutes 8 s, with the repaired
-placement, against the 20 minutes that the project aims at. There the
-sign-off command's checks take about 6 minutes beside the flow, and the
-flow's placement repair and its legalization took 13 of the flow's minutes
-in run flow-58's build folder. `make ci` with the legalized global
-placement took 21 minutes 3 s from an empty build folder here, on eight
-of the 15 cores while sign-off ran on the others, so its time on the
-whole machine is not yet measured.
+`make ci` on commit a662932 passed here in 13 minutes 45 s from an empty
+build folder, with the machine to itself, against the 20 minutes that the
+project aims at. The last landing before this CI path, commit 8c54faa, took
+24 minutes 8 s in CI with the repaired placement.
 
 ## Building
 
