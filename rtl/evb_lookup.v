@@ -765,8 +765,11 @@ module evb_lookup (
     // L0 from granting in the next cycle, so L2 is empty three cycles after
     // each insert and the oldest row goes then at the latest. At most the
     // rows of the last three inserts wait, and no insert is turned away.
+    // The first free entry takes the decided row in every cycle and only its
+    // queued bit follows the insert, to keep the insert's fanout small.
     wire [2:0]   writeback_kept = writeback_go ? {1'b0, writeback_queued[2:1]} : writeback_queued;
-    wire [2:0]   writeback_load = {3{insert_now}} & ~writeback_kept & {writeback_kept[1:0], 1'b1};
+    wire [2:0]   writeback_slot = ~writeback_kept & {writeback_kept[1:0], 1'b1};
+    wire [2:0]   writeback_load = {3{insert_now}} & writeback_slot;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -782,7 +785,7 @@ module evb_lookup (
                     if (!rst_n) begin
                         writeback_queue_desc[w * 6 +: 6]  <= 6'd0;
                         writeback_queue_evn[w * 24 +: 24] <= 24'd0;
-                    end else if (writeback_load[w]) begin
+                    end else if (writeback_slot[w]) begin
                         writeback_queue_desc[w * 6 +: 6]  <= alloc_desc;
                         writeback_queue_evn[w * 24 +: 24] <= dec_evn;
                     end else if (writeback_go) begin
@@ -795,7 +798,7 @@ module evb_lookup (
                     if (!rst_n) begin
                         writeback_queue_desc[w * 6 +: 6]  <= 6'd0;
                         writeback_queue_evn[w * 24 +: 24] <= 24'd0;
-                    end else if (writeback_load[w]) begin
+                    end else if (writeback_slot[w]) begin
                         writeback_queue_desc[w * 6 +: 6]  <= alloc_desc;
                         writeback_queue_evn[w * 24 +: 24] <= dec_evn;
                     end

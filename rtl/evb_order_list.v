@@ -195,7 +195,9 @@ module evb_order_list (
         end
     end
 
-    // waiting links, oldest in entry 0
+    // Waiting links, oldest in entry 0. The first free entry takes the insert's
+    // link in every cycle and only the count follows the push, to keep the
+    // insert's fanout small.
     wire [2:0]  pending_slot = pending_count - {2'd0, pending_go};
 
     always @(posedge clk or negedge rst_n) begin
@@ -208,7 +210,7 @@ module evb_order_list (
     genvar slot;
     generate
         for (slot = 0; slot < PENDING_DEPTH; slot = slot + 1) begin : g_pending
-            wire load = pending_push && (pending_slot == slot);
+            wire load = (pending_slot == slot);
 
             if (slot < PENDING_DEPTH - 1) begin : g_shift
                 always @(posedge clk or negedge rst_n) begin
