@@ -1235,6 +1235,8 @@ module evb_lookup (
         .desc_state         (desc_state),
         .desc_expired       (desc_expired),
         .desc_arrival       (desc_arrival),
+        .mark_aborted_now   (abort_mark_now),
+        .mark_aborted_desc  (hit_desc),
         .chain_busy         (fc_load),
         .chain_addr         (seq_chain_addr),
         .chain_mask         (chain_mask_read),

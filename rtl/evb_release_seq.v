@@ -20,6 +20,8 @@ module evb_release_seq (
     input  wire [127:0] desc_state,
     input  wire [63:0]  desc_expired,
     input  wire [639:0] desc_arrival,
+    input  wire         mark_aborted_now,
+    input  wire [5:0]   mark_aborted_desc,
 
     input  wire         chain_busy,
     output wire [5:0]   chain_addr,
@@ -93,11 +95,15 @@ module evb_release_seq (
     wire        head_ready    = head_valid && shadow_current && (shadow_desc == head) && !walk_busy && !chain_busy;
     wire        new_head      = head_valid && (!shadow_current || (shadow_desc != head));
 
-    // descriptor under action, still the head
+    // Descriptor under action, still the head. Its state is read in the
+    // wait cycle, and an abort marked in that cycle is taken in too, because
+    // the read across all 64 descriptors was the slowest part of a release.
+    // Nothing else changes the state of an open head.
+    reg         action_open;
     wire [1:0]  action_state    = desc_state[seq_desc * 2 +: 2];
     wire        action_still    = (seq_state == SEQ_ACT) && head_valid && (head == seq_desc) && !walk_busy &&
                                   !chain_busy;
-    wire        release_fire    = action_still && !seq_retire && (action_state == STATE_OPEN);
+    wire        release_fire    = action_still && !seq_retire && action_open;
     wire        retire_fire     = action_still && seq_retire;
 
     assign chain_addr          = (seq_state == SEQ_IDLE) ? head : seq_desc;
@@ -161,6 +167,13 @@ module evb_release_seq (
                 end
             endcase
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            action_open <= 1'b0;
+        else if (seq_state == SEQ_WAIT)
+            action_open <= (action_state == STATE_OPEN) && !(mark_aborted_now && (mark_aborted_desc == seq_desc));
     end
 
     // Chain fields are taken at least one cycle after the state turns
@@ -292,8 +305,10 @@ module evb_release_seq (
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (rst_n)
+        if (rst_n) begin
             assert (scan_select == (64'd1 << scan_index));
+            assert (!((seq_state == SEQ_ACT) && !seq_retire && (action_open != (action_state == STATE_OPEN))));
+        end
     end
 
     // timeout compare, a cycle after the visit
