@@ -256,7 +256,6 @@ module evb_lookup (
     wire [5:0]   order_head;
     wire         order_walk_busy;
     wire         order_hold;
-    wire [23:0]  tail_evn;
     wire         order_read_request;
     wire [5:0]   order_read_addr;
     wire         order_link_write_a;
@@ -317,7 +316,6 @@ module evb_lookup (
     // counts already. While the frontier is unset every event is after it.
     wire         after_removed;
     wire         after_set_frontier;
-    wire         after_tail;
 
     evb_serial_after u_after_removed (
         .a    (dec_evn),
@@ -329,12 +327,6 @@ module evb_lookup (
         .a    (dec_evn),
         .b    (frontier),
         .after(after_set_frontier)
-    );
-
-    evb_serial_after u_after_tail (
-        .a    (dec_evn),
-        .b    (tail_evn),
-        .after(after_tail)
     );
 
     wire         after_frontier    = seq_remove ? after_removed : (!frontier_valid || after_set_frontier);
@@ -1201,7 +1193,6 @@ module evb_lookup (
         .clk              (clk),
         .rst_n            (rst_n),
         .insert           (insert_now),
-        .insert_after_tail(after_tail),
         .insert_desc      (alloc_desc),
         .insert_evn       (dec_evn),
         .remove           (seq_remove),
@@ -1210,7 +1201,6 @@ module evb_lookup (
         .read_grant       (order_go),
         .head_valid       (order_head_valid),
         .head             (order_head),
-        .tail_evn         (tail_evn),
         .walk_busy        (order_walk_busy),
         .hold             (order_hold),
         .read_request     (order_read_request),

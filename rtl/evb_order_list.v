@@ -1,15 +1,15 @@
 // Order list of open events and abort markers, kept by event number.
-// A new entry after the tail is appended in the cycle of its insert. An
-// entry before the tail is placed by a walk from the head that reads each
-// entry's row, two cycles a step, on spare cycles of the descriptor table.
-// An insert that comes while the walk is open, or while earlier ones still
-// wait, waits in a short queue and is linked, in order, once the walk is over.
+// Each insert waits in a short queue and is linked from there, in order, in
+// a later cycle, so the link writes start from registers and not from the
+// lookup's decision. An entry after the tail is appended at once. An entry
+// before the tail is placed by a walk from the head that reads each entry's
+// row, two cycles a step, on spare cycles of the descriptor table, and the
+// queue waits while the walk is open.
 module evb_order_list (
     input  wire         clk,
     input  wire         rst_n,
 
     input  wire         insert,
-    input  wire         insert_after_tail,
     input  wire [5:0]   insert_desc,
     input  wire [23:0]  insert_evn,
     input  wire         remove,
@@ -20,7 +20,6 @@ module evb_order_list (
 
     output reg          head_valid,
     output reg  [5:0]   head,
-    output reg  [23:0]  tail_evn,
     output wire         walk_busy,
     output wire         hold,
     output wire         read_request,
@@ -41,6 +40,7 @@ module evb_order_list (
     localparam [2:0] WALK_CHECK = 3'd4;
 
     reg  [5:0]  tail;
+    reg  [23:0] tail_evn;
     reg  [2:0]  walk_phase;
     reg  [5:0]  walk_desc;
     reg         walk_prev_valid;
@@ -48,11 +48,12 @@ module evb_order_list (
     reg  [5:0]  walk_current;
     reg  [23:0] walk_evn;
 
-    // Links waiting for the walk. Only the headers and aborts in L1 to L4 and
-    // in the walk register when a walk opens can insert before it ends. Each
-    // link taken from the queue makes room for the one header that L0 may
-    // grant in that cycle, so five entries always suffice.
-    localparam  PENDING_DEPTH = 5;
+    // Waiting links. A walk opens in the cycle after its entry's insert, so
+    // the insert of that cycle, the headers and aborts in L1 to L4 and the
+    // one in the walk register can insert before the walk ends. Each link
+    // taken from the queue makes room for the one header that L0 may grant in
+    // that cycle, so six entries always suffice.
+    localparam  PENDING_DEPTH = 6;
 
     reg  [2:0]  pending_count;
     reg  [6 * PENDING_DEPTH - 1:0]  pending_desc;
@@ -76,7 +77,7 @@ module evb_order_list (
     // The oldest waiting link goes first, as soon as no walk is open
     wire        pending_valid = (pending_count != 3'd0);
     wire        pending_go    = pending_valid && !walk_busy;
-    wire        pending_push  = insert && (walk_busy || pending_valid);
+    wire        pending_push  = insert;
     wire        pending_after_tail;
 
     evb_serial_after u_pending_after_tail (
@@ -85,11 +86,10 @@ module evb_order_list (
         .after(pending_after_tail)
     );
 
-    wire        link_new     = (insert && !walk_busy && !pending_valid) || pending_go;
-    wire [5:0]  link_desc    = pending_go ? pending_desc[5:0] : insert_desc;
-    wire [23:0] link_evn     = pending_go ? pending_evn[23:0] : insert_evn;
-    wire        link_after   = pending_go ? pending_after_tail : insert_after_tail;
-    wire        append       = link_new && (empty_after || link_after);
+    wire        link_new     = pending_go;
+    wire [5:0]  link_desc    = pending_desc[5:0];
+    wire [23:0] link_evn     = pending_evn[23:0];
+    wire        append       = link_new && (empty_after || pending_after_tail);
     wire        walk_request = link_new && !append;
     wire        walk_empty   = (walk_phase == WALK_START) && !head_valid;
     wire        walk_check   = (walk_phase == WALK_CHECK);

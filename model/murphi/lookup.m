@@ -502,20 +502,12 @@ ruleset g: 0..SOURCES*EVENTS; f: 0..DESCS do
     end;
 
     -- insert at the bucket head, linked to the head as the decision sees it. The order-list link
-    -- waits while a walk is open or earlier links wait.
+    -- waits in the queue for a later cycle.
     if outcome = INSERT then
       b := hash(e);
-      if order_busy | link_waits then
-        assert pending_count < DESCS "link queue overflows";
-        pending_desc[pending_count] := n;
-        pending_count := pending_count + 1;
-      else
-        steps := order_walk_steps(e);
-        if steps > 0 then
-          order_phase := ORDER_START;
-          order_steps := steps;
-        end;
-      end;
+      assert pending_count < DESCS "link queue overflows";
+      pending_desc[pending_count] := n;
+      pending_count := pending_count + 1;
       desc_valid[n] := true;
       owner[n] := e;
       link_valid[n] := dec_bucket_valid;
