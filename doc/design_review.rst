@@ -10,7 +10,10 @@ specification grew. A reading of the specification of the four-bank design,
 after the RTL freeze, gave C1 to C5; each was worked through the RTL before
 anything was changed. Cases worked through the RTL of the laid-out block gave
 D1 to D5, and the changes they led to were read again against the
-architecture before they were made. The last column names the bench run
+architecture before they were made. The order list's change to link every
+insert from its queue in a later cycle, made for timing, was read by a
+reviewer given only the requirements and the specification, which gave E1 to
+E3. The last column names the bench run
 (``+test=NAME`` of the testbench) or the run that covers the finding.
 
 Findings of the plan review
@@ -407,9 +410,50 @@ Cases worked through the laid-out RTL
        constant 5.
      - serious
      - An insert during a walk gets its descriptor, bucket entry and route at
-       once, and only its order-list link waits in a queue of five, with no
-       release while a link waits. The row write-back is a queue of three.
+       once, and only its order-list link waits in a queue, with no release
+       while a link waits. Every insert's link now passes through that queue,
+       of six entries (E1 to E3). The row write-back is a queue of three.
        ``DECISION_MAX`` is measured from a header's first grant to the route
        that ends its lookup.
      - ``capacity`` (a header decided while an order walk is open, and one
        that waits for a descriptor); Murphi ``lookup``
+
+Findings on the queued order-list links
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Event 11 is the only event in the list, and its release happens in
+       the cycle in which L4 inserts event 10 (after the frontier 9). The
+       link of 10 waits in the queue, 11 is released first, and 10 would
+       follow it and move the frontier back.
+     - serious
+     - No change. L4 compares an absent event with the new frontier in the
+       release cycle, so the header of 10 is a straggler and is never
+       inserted. The specification now states it.
+     - ``races`` (a probe of the bench counted the case twice in that run)
+   * - E2
+     - The sequencer's row of the head arrives in the cycle after an
+       insert, while that insert's link waits. The release is dropped and
+       its row read again, about 4 to 12 cycles later when headers fill L2.
+     - minor
+     - No change. The specification gives the cost. The sustained rates
+       stay at 1000 and 1000 per 1000 cycles.
+     - ``saturation``
+   * - E3
+     - An abort marker for event 110 is in the list while events 100 to 103
+       are open. Each insert of 104 to 109 then opens an order walk of about
+       12 cycles, and L0 grants nothing meanwhile, so at the full source
+       rate the sources are held back until those events are in. The block
+       recovers afterwards. This was so before the change too.
+     - minor
+     - No change.
+     - not covered: no bench run sends such a marker at the full rate

@@ -569,21 +569,24 @@ Open events and abort markers are kept in an order list by event number,
 linked through the order links, with head and tail registers and the tail's
 event number in a register. Here and for the frontier, "after" is the serial
 order of the interface document, so the list and the straggler test hold
-across the wrap of the event number. A new event after the tail is appended at
-once.
-A new event before the tail is inserted in order by a walk from the head,
-which reads each descriptor's row (two cycles a step). While the walk is
-open, L0 grants nothing. An event that a header or abort already granted
-inserts meanwhile gets its descriptor, its bucket entry and its route at once,
-and its order-list link waits in a queue of five. Only the headers and aborts
-in L1 to L4 and in the walk register when the walk opens can insert before it
-ends, so five entries are enough. Once no walk is open, the queue links one
-entry a cycle in the order of the inserts. An entry after the tail is
-appended, and one before the tail opens its own walk. Later inserts join the
-queue while it holds an entry. While a walk is open or a link waits, the
-sequencer neither releases nor retires, so the frontier never passes an event
-that is not yet in the list. Links that open walks one after another therefore
-hold back releases for the whole chain.
+across the wrap of the event number. An insert gets its descriptor, its bucket
+entry and its route in L4, and its order-list link goes into a queue of six.
+The queue links one entry a cycle, in the order of the inserts, from the cycle
+after the insert on, so the link writes start from the queue's registers and
+not from the L4 decision. An entry after the tail is appended at once. An
+entry before the tail is inserted in order by a walk from the head, which
+reads each descriptor's row (two cycles a step), and the queue waits while the
+walk is open. A walk opens in the cycle after its entry's insert, and the
+entry leaves the queue then. L0 grants nothing in the cycle after an insert
+(its bucket write) nor while a walk is open, so only the headers and aborts
+granted before the insert (four at most) and the one in the walk register
+can insert while the walk is open. A chain of walks frees each opening entry
+before the next grant, and every append frees one entry a cycle. The queue
+therefore never holds more than six. While a walk is open or a link waits,
+the sequencer neither releases nor retires, so the frontier never passes an
+event that is not yet in the list. A release whose act cycle meets a waiting
+link starts over with a new row read (about 4 to 12 cycles), and links that
+open walks one after another hold releases back for the whole chain.
 
 The frontier is the number of the last released or retired event. After a
 core reset it is unset, and the first header or abort that L0 grants sets it to
@@ -625,16 +628,19 @@ Either step needs the head's event number for the frontier, so the sequencer
 first asks for the head's row. The read takes a spare cycle of the descriptor
 table, which can take up to about ten cycles while headers fill L2. In the
 cycle the row arrives the sequencer acts only if the same descriptor is still
-the head, an open event is still open, and neither an order walk nor the load
-of a free chain is in progress. It then marks the event releasing (or the
-marker retired), moves the frontier and takes the head off the list, all in
-that one cycle. Otherwise it drops the step and looks at the head again. For
-example, with event 11 at the head and its row being read, a header of event
-10 (after the frontier) is inserted in front of it by an order walk; the
-sequencer drops the release of 11 and releases 10 first. An abort decided
-before the release cycle wins. An abort or header that reaches L4 in the
-release cycle finds the event releasing, so the abort is late and the header
-a straggler. The chain (mask, head, tail and page count) is read in the next
+the head, an open event is still open, no order-list link waits, and neither
+an order walk nor the load of a free chain is in progress. It then marks the
+event releasing (or the marker retired), moves the frontier and takes the
+head off the list, all in that one cycle. Otherwise it drops the step and
+looks at the head again, which costs the release a new row read. For example,
+with event 11 at the head and its row being read, a header of event 10 (after
+the frontier) is inserted in front of it by an order walk; the sequencer drops
+the release of 11 and releases 10 first. An abort decided before the release
+cycle wins. An abort or header that reaches L4 in the release cycle finds the
+event releasing, so the abort is late and the header a straggler. L4 also
+compares an absent event with the new frontier in that cycle, so a header of
+event 10 decided in the release cycle of 11 is a straggler and is never
+inserted behind it. The chain (mask, head, tail and page count) is read in the next
 cycle, so an append answered as chain in the release cycle is in it. The
 read engine then gets these in a release command, together with the event
 number, the enable mask and the timeout flag.
@@ -1214,9 +1220,9 @@ written for them:
      - why the ports cannot show it
    * - a descriptor's valid bit stuck at 1 where the release sequencer
        tests whether the order list's head is aborted
-     - the head is always valid. A descriptor joins the list in the cycle it
-       becomes valid, and is freed only after release or retirement has taken
-       it off. An assertion of this in a copy of an earlier RTL held in all
+     - the head is always valid. A descriptor becomes valid at its insert
+       and joins the list later, from the queue of waiting links, and is
+       freed only after release or retirement has taken it off. An assertion of this in a copy of an earlier RTL held in all
        eleven bench runs of that time, which is a check and not a proof, and
        it was not run again on the present RTL.
    * - the descriptor table read also on its write cycles
