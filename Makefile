@@ -219,8 +219,9 @@ grt: cts
 # Detailed routing, in two stamped steps, so that a stopped run starts again from the router's own
 # database: the stock router with its antenna round, kept as 5_2_drt.odb; then more router rounds on
 # it (flow/route_rounds.tcl) into 5_2_route.odb, and when nets are still over the antenna ratio,
-# their diodes and the router's rounds again in a session of their own; then fill and the route
-# stage's outputs. The stamps hold ROUTE_CORES like NUM_CORES. The stock router's rounds keep the
+# their diodes and the router's rounds again in a session of their own; when the router's checker
+# still names nets, those nets routed again from their guides in another session
+# (flow/route_shorts.tcl); then fill and the route stage's outputs. The stamps hold ROUTE_CORES like NUM_CORES. The stock router's rounds keep the
 # twelve threads that flow/fill_cells.tcl sets.
 ROUTE_CORES ?= 14
 ROUTE_SETTINGS = $(SETTINGS) ROUTE_CORES=$(ROUTE_CORES)
@@ -232,7 +233,7 @@ drt: grt
 
 route: drt
 	@$(STAMP) $(STAMPS)/route.sha256 $(RESULTS)/5_route.odb "$(ROUTE_SETTINGS)" \
-	    $(STAMPS)/drt.sha256 flow/config.mk flow/fill_cells.tcl flow/route_rounds.tcl -- \
+	    $(STAMPS)/drt.sha256 flow/config.mk flow/fill_cells.tcl flow/route_rounds.tcl flow/route_shorts.tcl -- \
 	    sh -c '$(ROUNDS) EVB_ODB_IN=$(RESULTS)/5_2_drt.odb EVB_ANTENNA_REPAIR=1 \
 	            openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_2_route_rounds.log 2>&1 && \
 	        grep -E "Number of violations|^route_rounds:" $(LOGS)/5_2_route_rounds.log | tail -2 && \
@@ -240,6 +241,10 @@ route: drt
 	            $(ROUNDS) EVB_ODB_IN=$(RESULTS)/5_2_route.odb EVB_ANTENNA_REPAIR=0 \
 	                openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_2_route_antenna.log 2>&1 && \
 	            grep -E "Number of violations|^route_rounds:" $(LOGS)/5_2_route_antenna.log | tail -2; fi && \
+	        if grep -q "net:" $(REPORTS)/5_route_drc.rpt; then \
+	            $(ROUNDS) EVB_ODB_IN=$(RESULTS)/5_2_route.odb EVB_DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	                openroad -exit -no_splash flow/route_shorts.tcl > $(LOGS)/5_2_route_shorts.log 2>&1 && \
+	            grep -E "Number of violations|^route_shorts:" $(LOGS)/5_2_route_shorts.log | tail -2; fi && \
 	        $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # ECO on the routed block: repair on the extracted parasitics, then the whole block routed again,
