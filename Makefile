@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SETTINGS = NUM_CORES=$(NUM_CORES) SRC_FIFO_DEPTH=$(SRC_FIFO_DEPTH)
 
-.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place-legal place cts grt drt route eco final views write-views check-views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim throughput
+.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place-legal place cts grt drt route swaps eco final views write-views check-views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim throughput
 
 all: place
 
@@ -247,6 +247,32 @@ route: drt
 	            grep -E "Number of violations|^route_shorts:" $(LOGS)/5_2_route_shorts.log | tail -2; fi && \
 	        $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc'
 
+# Cell swaps on the routed block (flow/route_swaps.tcl): the clock divider's flop and the drivers of
+# pins over their slew or capacitance limit one drive up, found on the block's own extraction in one
+# session and made in another, then legalization and the touched nets routed again in a session of
+# their own, the checker's last nets routed again as in the route stage. The result replaces the
+# route stage's 5_route.odb, and a rerun starts again from 5_3_fillcell.odb.
+SWAPS = PLATFORM_DIR=$(KIT_DIR) EVB_SWAPS=$(RESULTS)/5_4_swaps.txt
+swaps: route
+	@$(STAMP) $(STAMPS)/swaps.sha256 $(RESULTS)/5_4_swaps.odb "$(ROUTE_SETTINGS)" \
+	    $(STAMPS)/route.sha256 $(SDC_FILES) flow/route_swaps.tcl flow/route_rounds.tcl flow/route_shorts.tcl -- \
+	    sh -c '$(SWAPS) EVB_STEP=find EVB_ODB_IN=$(RESULTS)/5_3_fillcell.odb EVB_RCX_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules \
+	            EVB_SDC_FILE=constraints/evb_func.sdc \
+	            openroad -exit -no_splash -threads $(NUM_CORES) flow/route_swaps.tcl > $(LOGS)/5_4_swaps_find.log 2>&1 && \
+	        $(SWAPS) EVB_STEP=apply EVB_ODB_IN=$(RESULTS)/5_3_fillcell.odb EVB_ODB_OUT=$(RESULTS)/5_4_swaps_placed.odb \
+	            openroad -exit -no_splash flow/route_swaps.tcl > $(LOGS)/5_4_swaps_apply.log 2>&1 && \
+	        grep -E "^route_swaps:" $(LOGS)/5_4_swaps_find.log $(LOGS)/5_4_swaps_apply.log && \
+	        EVB_ODB_OUT=$(RESULTS)/5_4_swaps.odb EVB_REPORTS=$(REPORTS) EVB_THREADS=$(ROUTE_CORES) \
+	            EVB_ODB_IN=$(RESULTS)/5_4_swaps_placed.odb EVB_ANTENNA_REPAIR=0 \
+	            openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_4_swaps_route.log 2>&1 && \
+	        grep -E "Number of violations|^route_rounds:" $(LOGS)/5_4_swaps_route.log | tail -2 && \
+	        if grep -q "net:" $(REPORTS)/5_route_drc.rpt; then \
+	            EVB_ODB_OUT=$(RESULTS)/5_4_swaps.odb EVB_REPORTS=$(REPORTS) EVB_THREADS=$(ROUTE_CORES) \
+	                EVB_ODB_IN=$(RESULTS)/5_4_swaps.odb EVB_DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	                openroad -exit -no_splash flow/route_shorts.tcl > $(LOGS)/5_4_swaps_shorts.log 2>&1 && \
+	            grep -E "Number of violations|^route_shorts:" $(LOGS)/5_4_swaps_shorts.log | tail -2; fi && \
+	        cp $(RESULTS)/5_4_swaps.odb $(RESULTS)/5_route.odb'
+
 # ECO on the routed block: repair on the extracted parasitics, then the whole block routed again,
 # into 5_4_eco.odb. It reads the router's database (5_3_fillcell.odb), so it can run again on its
 # own. It stays out of the chain to the final stage: its one complete run (run flow-43) gained
@@ -257,9 +283,9 @@ eco: route
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # final database, netlist, SPEF and the merged GDS
-final: route
+final: swaps
 	@$(STAMP) $(STAMPS)/final.sha256 $(RESULTS)/6_final.gds "$(SETTINGS)" \
-	    $(STAMPS)/route.sha256 flow/config.mk -- \
+	    $(STAMPS)/swaps.sha256 flow/config.mk -- \
 	    $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views of the final database, built by write-views from VIEWS_FROM (the flow's results by
