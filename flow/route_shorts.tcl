@@ -25,7 +25,7 @@ if {![llength $names]} {
   puts "route_shorts: the checker names no net"
   write_db $out.shorts
   file rename -force $out.shorts $out
-  return
+  exit
 }
 
 foreach name $names {
