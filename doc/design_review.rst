@@ -11,8 +11,8 @@ after the RTL freeze, gave C1 to C5; each was worked through the RTL before
 anything was changed. Cases worked through the RTL of the laid-out block gave
 D1 to D5, and the changes they led to were read again against the
 architecture before they were made. The order list's change to link every
-insert from its queue in a later cycle, made for timing, was read by a
-reviewer given only the requirements and the specification, which gave E1 to
+insert from its queue in a later cycle, made for timing, was read again
+against the requirements and the specification alone, which gave E1 to
 E3. The last column names the bench run
 (``+test=NAME`` of the testbench) or the run that covers the finding.
 

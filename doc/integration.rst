@@ -439,9 +439,10 @@ cycles, new and existing events, and four events in one bucket. It passes on
 the RTL and on the final netlist. The bench does not count the spacing that
 reaches the lookup's last stage.
 
-The latencies and rates are from the whole sign-off of run flow-58 (commit
-dc0daad, the present RTL), whose bench on the RTL and gate-level bench on the
-final netlist printed the same figures, the latter for all four seeds. That
+The latencies and rates are from the whole sign-off of run flow-63 (the
+RTL of commit 5931846, the present RTL), whose bench on the RTL and
+gate-level bench on the final netlist printed the same figures, the latter
+for all four seeds. That
 block is not signed off, since setup misses at the slow corner, so the
 gate-level figures are of a netlist simulated without delays. The bank
 conflicts are from ``make throughput`` at commit f8819f6, with the RTL and

@@ -1008,7 +1008,10 @@ the global router counted more tracks there than ran straight across the
 bank. The detailed router then had to jog on Metal5 against its direction,
 which gave 225 shorts over the banks. With the rows apart, run flow-50 left
 34 there after its twelve rounds and the antenna round, and none once the
-router ran again on its routed block.
+router ran again on its routed block. On run flow-62 one Metal5 short over
+bank 1 stayed through every round. The route stage now takes the wires off
+the nets that the router's checker still names and routes them again from
+their guides in a session of its own, which cleared it (run flow-63).
 
 The link table stands at mid-height in the center region rather than at its
 bottom. At the bottom it blocked Metal1 to Metal4 over 400 of the region's
@@ -1040,8 +1043,8 @@ The block as built
 ------------------
 
 This section gives the sizes and margins of the closing block, measured on
-the routed block of run flow-58 (commit dc0daad). The block is not signed
-off, and the misses below are on the pending list.
+the routed block of run flow-63 (commit 25ea16b, the RTL of 5931846). The
+block is not signed off, and the misses below are on the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -1054,51 +1057,53 @@ off, and the misses below are on the pending list.
      - 2434.92 by 1521.83 um (3.706 mm2), core 2399.52 by 1481.76 um, fixed at the RTL freeze
    * - standard cells
      - about 32,000
-     - 67,501 at synthesis, 103,800 routed with the tree, gate copies, repair buffers, diodes, ties and taps (1.87 mm2)
+     - 67,134 at synthesis, 102,329 routed with the tree, gate copies, repair buffers, diodes, ties and taps (1.83 mm2)
    * - banks
      - four strips in the middle band
      - lower left corners at x 112.3, 506.4, 1575.4 and 1969.4 um, y 302.4 um, each 191.3 by 784.5 um
    * - signal wire
      - Metal2 to Metal5
-     - 8.72 m routed (Metal2 1.97, Metal3 2.91, Metal4 1.46, Metal5 2.39 m)
+     - 8.47 m routed (Metal2 1.97, Metal3 2.87, Metal4 1.30, Metal5 2.33 m)
    * - ``core_clk`` tree
      - skew 0.4 ns
-     - insertion 2.938 ns mean at the slow corner (2.617 to 3.268 ns, skew 0.651 ns), 1.298 ns at the fast corner (skew 0.288 ns)
+     - insertion 2.894 ns mean at the slow corner (2.651 to 3.198 ns, skew 0.547 ns), 1.276 ns at the fast corner (skew 0.263 ns)
    * - ``link_clk`` tree
      - skew 0.4 ns
-     - 1.581 ns mean at the slow corner (skew 0.339 ns), 0.685 ns at the fast corner (0.145 ns)
+     - 1.582 ns mean at the slow corner (skew 0.371 ns), 0.686 ns at the fast corner (0.164 ns)
    * - ``reg_clk`` tree
      - at the ``core_clk`` mean
-     - 3.814 ns at the slow corner, 0.88 ns after the ``core_clk`` mean; skew 0.094 ns
+     - 3.854 ns at the slow corner, 0.96 ns after the ``core_clk`` mean; skew 0.028 ns
    * - macro lead
      - 0.7 +- 0.25 ns at the slow corner
-     - 0.60 to 0.75 ns, except the link table's 0.444 ns
-   * - port register skew
-     - sign-off's 0.5 ns
-     - 0.198 ns on ``core_clk``, 0.240 ns on ``link_clk`` (its bar is 0.75 ns)
+     - 0.468 to 0.669 ns, the link table's the least
    * - setup, slow corner
      - slack >= 0 at 8.5 ns
-     - -2.62 ns on 5,138 of 33,711 endpoints; typical and fast corners met
+     - -0.866 ns on 533 of 33,205 endpoints; typical and fast corners met
    * - hold
      - slack >= 0
-     - -0.002 ns at the fast corner at one data pin of the descriptor table SRAM, met elsewhere
+     - -0.118 ns at the slow corner and -0.023 ns at the typical corner, on scan hops from ``core_clk`` into ``reg_clk``; met at the fast corner and in the shift mode
    * - static IR drop
      - 3% per rail, shared with the hub
-     - 0.18% on ``VDD`` (2.18 mV), 0.14% on ``VSS`` (1.66 mV)
+     - 0.19% on ``VDD`` (2.24 mV), 0.13% on ``VSS`` (1.51 mV)
    * - power
      - 
-     - 113.2 mW on the workload at the typical corner
+     - 111.5 mW on the workload at the typical corner
 
-Half of the failing setup endpoints are the clock gate enables of the 64
-descriptors (2,547 of 5,138). Each enable is decoded from the lookup's
-decision in the same cycle, and its gate copies are clocked a gate delay
-ahead of the registers. The worst paths also carry small repair cells that
-drive 100 to 220 fF once routed, up to 1.8 ns of slew. The descriptors'
-registers lie next to their read multiplexers rather than next to each
-other, so a gate has one to four of its registers in each 80 um group, and
-the gate copies (4,015 on this block) take the descriptor band south of the
-link table to 95 to 101% of its standard-cell area. The router left its
-last 102 violations there.
+The worst setup paths are the appends' page counts and descriptor fields,
+from the append's one-hot select through the select of the appended
+descriptor's fields. The repair on the global routes left a few small cells
+on long wires there (a ``nand2_1`` on 145 fF). The descriptors' status gate
+enables and order links, which set the worst paths before the order-list
+links were queued, are no longer among the failing endpoints.
+
+The clock divider's flop lies beside the early tree buffer that clocks it,
+880 um from the clock mux that it drives, so its output carries 216 fF and
+takes 1.25 ns at the slow corner. ``reg_clk`` then reaches the register
+block 0.96 ns after the ``core_clk`` register mean, and the scan hops from
+the track stage into the register block miss hold at the slow and typical
+corners. The flow's swap
+stage after routing gives that flop, and the drivers of pins over their
+slew or capacitance limit, the next drive.
 
 Up to run flow-50 the flow estimated wires with the platform's figures, which
 give Metal5 0.086 fF/um. Sign-off's extraction gives 0.218 fF/um there and

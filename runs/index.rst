@@ -562,3 +562,30 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 0
      - not run
      - 
+   * - :doc:`flow-62 <flow-62-queued-links>`
+     - 5931846 (the L4 decision's fanout cut: queue loads, the sequencer's state read, queued order-list links)
+     - GDS, sign-off stopped after LVS
+     - -0.866
+     - -136.1
+     - -0.118 at the slow corner, -0.023 typical (4 scan hops into the register block), +0.012 fast
+     - 0
+     - 1 (router's checker); routing check 1 short, LVS 1 short; decks not finished
+     - 1,834,957
+   * - :doc:`flow-63 <flow-62-queued-links>`
+     - 25ea16b (flow-62's build with the route stage of fc6834b)
+     - GDS, whole sign-off
+     - -0.866
+     - -136.1
+     - -0.118 at the slow corner, -0.023 typical (4 scan hops into the register block), +0.012 fast
+     - 0
+     - 0 (router's checker); routing check and LVS pass; decks 0
+     - 1,834,957
+   * - :doc:`flow-64 <flow-62-queued-links>`
+     - 80b3bf2 (flow-63's build with the swap stage)
+     - GDS, sign-off stopped while the decks ran
+     - -0.865
+     - -134.3
+     - met at every corner, both modes
+     - 0
+     - 0 (router's checker); routing check and LVS pass; decks not finished
+     - 1,835,000

@@ -10,102 +10,74 @@ seven SRAM macros.
 
 ![Routed block](runs/evb_routed.png)
 
-The picture is the routed block of run flow-58 (commit dc0daad), drawn from
-its database with the commands of `make picture-routed`: the macros in grey,
-the standard cells coloured by unit (ports, lookup and descriptors,
-allocator, write steering and bank queues, read path, track stage, register
-block) and the routing left out.
+The picture is the routed block of run flow-63, drawn from its database
+with the commands of `make picture-routed`: the macros in grey, the standard
+cells coloured by unit (ports, lookup and descriptors, allocator, write
+steering and bank queues, read path, track stage, register block) and the
+routing left out.
 
-**The block is not signed off.** The present RTL, with this round's changes
-below, was laid out as run flow-58 and taken through the whole `make
-signoff` at commit dc0daad. Setup misses by 2.62 ns at the slow corner
-(5,138 of 33,711 endpoints, TNS -3,587 ns) and is met at the typical and
-fast corners. Half of the failing endpoints are the clock gate enables of
-the 64 descriptors, behind the lookup's decision and small repair cells that
-drive up to 0.22 pF once routed. Hold misses by 2 ps at one SRAM data pin at
-the fast corner. The detailed router left 102 violations of its checker,
-most of them in the descriptor band south of the link table, where the tree
-stage's clock gate copies fill the standard-cell area to 95 to 101%. There
-sign-off's routing check finds 98 violations, its LVS 23 shorts and the
-kit's decks 21 violations, and one net is still over the antenna ratio. The
-verdict was SIGNOFF FAIL with 21 checks passed. The best setup figure so far
-is still run flow-54's -1.25 ns, on the RTL before this round's changes.
-Five attempts of different kinds have missed setup after routing, and the
-open items, each with its figure and cause, are in `signoff/pending`.
+**The block is not signed off.** Run flow-63 is the layout of commit
+5931846 (run flow-62) with the route stage of commit fc6834b, taken through
+the whole `make signoff` at commit 25ea16b. Setup misses by 0.87 ns at the
+slow corner (533 of 33,205 endpoints, TNS -136 ns), on the append's page
+count behind two small cells on long wires, and is met at the typical and
+fast corners. Hold misses at the slow and typical corners on four scan hops
+from the track stage into the register block, because the clock divider's
+flop drives the clock mux 880 um away, so `reg_clk` reaches the register
+block about 1 ns after the `core_clk` registers. Eight pins are over their
+slew limit, one over its capacitance limit and one clock buffer over the
+fanout limit. The router's checker, sign-off's routing check, LVS, the
+antenna check and the kit's rule decks are clean (density not checked),
+and every macro leads the registers by 0.47 to 0.67 ns. The verdict was
+SIGNOFF OPEN with 28 checks passed, slack and electrical open under their
+rows in `signoff/pending`, which gives each open item with its figure and
+cause. Of the project's own checks, `make check-clocks` fails on the
+`core_clk` skew (0.547 ns against 0.4 ns).
 
-Since run flow-58, the tree stage groups the registers of each clock gate
-by merging the closest groups (run flow-61, 642 fewer gate copies and a
-third less negative slack at global routing, 0.21 ns worse at the worst
-endpoint). No layout of that flow has been routed yet. The outline is fixed
-since the RTL freeze, where 53% starting utilization gave its die, and the
-present RTL fills 54.5% of that core.
+Since run flow-63 the flow swaps cells on the routed block (commit
+80b3bf2): the clock divider's flop and the drivers of pins over their slew
+or capacitance limit get the next drive. On run flow-63's block (run
+flow-64) it swapped six cells and routed 45 nets again without a violation.
+Its `make signoff` at that commit was stopped while the kit's rule decks
+were still running. Every other check of
+`signoff run` had ended: hold is met at every corner in both modes, no pin
+is over its slew or capacitance limit, setup reads -0.865 ns (508
+endpoints), only the clock leaf's fanout of 9 is left under electrical,
+and routing, LVS, antenna, equivalence and the gate-level bench pass. Without the decks and the own checks that run is not a whole
+sign-off, so run flow-63 stays the closing run.
 
-This round of work changed the following. The design review's table keeps
-each case as findings D1 to D5, and the specification's RTL freeze table
-each change with its reason.
-
-- Every straggler is written into the buffer and leaves from the orphan
-  queue as a whole packet. A source that stops inside a straggler no longer
-  holds up other late sources, and late sources catch up after a stop (the
-  `backpressure` and `timeouts` runs). The direct straggler path and the
-  truncation word are gone; `strag_tuser` is always 0.
-- An aborted event or marker at the head of the order leaves it only once
-  its timeout has expired, so the events before it that no source has
-  reached yet are still built (`aborts` run).
-- The register clock divider is stopped through a synchronizer of
-  `core_rst_n`, so a core reset never cuts a short pulse into `reg_clk` or
-  `axil_clk` (`resets_core` run).
-- A header that would insert while an order walk is open gets its route at
-  once, and `DECISION_MAX` measures from a header's first grant to the route
-  that ends its lookup (`capacity` run).
-- `make signoff` runs every check and then fails unless the verdict is
-  SIGNOFF PASS, or SIGNOFF OPEN with rows in `signoff/pending`, and every
-  own check passed.
-- The tree stage moves registers that the tree builder hung on an upper
-  tree buffer to the nearest leaf, and splits clock buffers over the fanout
-  limit of 8 (`flow/clock_leaves.tcl`).
-- The route stage routes the diodes of its last antenna round in a new
-  router session. A second call of the router in the same session doubled
-  its count of every kind of violation, and a new session did not (run
-  flow-58).
-- CI runs its early and floorplan checks on the legalized global placement,
-  without the placement repair.
-- The interface document and the integration notes were corrected where
-  they were false or left the ports' behaviour open: the full source rate
-  from 6 beats, the rate at `SRC_FIFO_DEPTH` 4, the register fields and
-  address bits, the timeout's bounds, the counters' definitions and the
-  waits on a full buffer.
+The outline is fixed since the RTL freeze, where 53% starting utilization
+gave its die, and the present RTL fills 54.5% of that core.
 
 ## Targets and measured results
 
-Routed figures are from the whole `make signoff` of run flow-58 at commit
-dc0daad, unless the row says otherwise. That build folder was filled stage
-by stage over several sessions: synthesis to placement at commit b89b7ea, the
-tree stage and global routing on a branch with the same inputs as dc0daad,
-and detailed routing from dac6d2d on. Each stage's inputs equal those of
-dc0daad, as their content stamps show, so the stages were not run again.
+Routed figures are from the whole `make signoff` of run flow-63 at commit
+25ea16b, unless the row says otherwise. Its build folder is run flow-62's,
+built from an empty folder at commit 5931846 up to the route stage, with
+the route stage run again at fc6834b (the same inputs but the step that
+routes the checker's last nets again).
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | routed: -2.62 ns WNS, 5,138 of 33,711 endpoints, TNS -3,587 ns (not met); the best figure so far is -1.25 ns on run flow-54 (1488adb, the RTL before this round); typical +1.57 ns and fast +2.49 ns (met); recovery met (+0.13 ns) | dc0daad, flow-58 |
-| hold, fast and slow corners | >= 0 | routed, both modes: -0.002 ns at the fast corner at one SRAM data pin, `u_lookup.u_desc_table.u_sram/A_DIN[4]` (not met); +0.017 ns slow, +0.024 ns typical | dc0daad, flow-58 |
-| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | met: worst link_clk path +7.96 ns, reg_clk +3.48 ns at the slow corner | dc0daad, flow-58 |
-| scan shift at 25 MHz | setup and hold met | setup met (+23.2 ns); hold -0.002 ns at the fast corner, at the same SRAM pin (not met) | dc0daad, flow-58 |
-| static IR drop | within 3% per rail | 0.18% (2.18 mV) worst on `VDD`, 0.14% (1.66 mV) on `VSS`, sign-off's static analysis with the workload's activity and ideal supplies at the TopMetal2 pins (met) | dc0daad, flow-58 |
-| power | (no target; the workload's activity) | 113.2 mW at the typical corner: internal 79.9, switching 33.3, leakage 0.03 mW | dc0daad, flow-58 |
-| DRC and LVS | no violation (IHP: no waiver) | the kit's decks: 21 violations of 4 rules (M2.a, M2.b, M3.b, M4.b), all at the router's errors in the descriptor band (density not checked); router's checker 102; sign-off's routing check 98 violations with 34 shorts, LVS 23 shorts (not met) | dc0daad, flow-58 |
-| antennas | no violation | one net over the ratio, 430.76 against 200 (not met) | dc0daad, flow-58 |
-| clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the SPEF: core_clk 0.651 ns slow (not met), 0.288 ns fast; link_clk 0.339 ns slow, 0.145 ns fast; reg_clk 0.094 ns; macro leads 0.60 to 0.75 ns at the slow corner, but the link table's 0.444 ns (not met); sign-off's clock check passes (clock slew at register pins and port register skew) | dc0daad, flow-58 |
-| outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | dc0daad, flow-58 |
-| utilization at floorplan | 53% starting (synthesized cells and macros) | 53% gave the outline at the RTL freeze (run flow-29), fixed since then; in that core the present RTL fills 54.5% (`make check-floorplan` on run flow-56's placed block; this round's RTL changes added 39,773 um2 of cells), 1488adb filled 53.4% | b89b7ea, flow-56; 1488adb, `make ci` |
-| pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | b2c1e2f, `make ci` |
-| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed on Metal2 to Metal5 (1.97, 2.91, 1.46 and 2.39 m); the global router's range also names TopMetal1, at no capacity | dc0daad, flow-58 |
-| cells | about 32,000 planned | 67,501 at synthesis (1.173 mm2), twice the plan; 103,800 routed, fill aside, with 1.87 mm2 of standard cells | b89b7ea and dc0daad, flow-58 |
-| bucket decision latency | at most 5 cycles | 5 on the RTL and 5 on the final netlist (sign-off's gate-level bench, four `saturation` runs, cells without delays), measured by `DECISION_MAX` from a header's first grant to the route that ends its lookup, in every bench run while a descriptor is free; a header that waits for a free descriptor with all 64 in use reads above 5, as the `capacity` run requires | dc0daad, flow-58 (sign-off bench and gate-level bench) |
-| release read latency | at most 4 cycles | 4 on the RTL and on the final netlist | dc0daad, flow-58 (sign-off bench and gate-level bench) |
-| sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL and on the final netlist; 244 bank conflicts per 1000 cycles on the RTL before the straggler changes (`make throughput`) | dc0daad, flow-58 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
-| withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | b2c1e2f, `make ci` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL at flow-58, not signed off: 21 checks passed (among them equiv, gatesim, crossings, grid, ir, power, macros, mutants, goals and rtl); slack and electrical open; routing, lvs, drc and antenna failed on the router's errors; structure failed on `strag_tuser`, since listed with its reason (the check then passes, run alone at 4341afe); clocks failed only on flow-54's stale pending row and record on flow-54's figures, both since renewed | dc0daad, flow-58 (the whole `make signoff`) |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | routed: -0.866 ns WNS, 533 of 33,205 endpoints, TNS -136.1 ns (not met), on the append's page count; typical +1.81 ns and fast +2.63 ns (met); recovery and the reset paths met (`core_rst_n` into the stop synchronizer +0.259 ns) | 25ea16b, flow-63 |
+| hold, fast and slow corners | >= 0 | routed, functional mode: -0.118 ns at the slow corner (4 endpoints) and -0.023 ns at the typical corner (1), scan hops from the track stage into the register block (not met); +0.012 ns at the fast corner; shift mode met at every corner (+0.082, +0.043, +0.012 ns); with the swap stage met at every corner in both modes, in a sign-off that did not finish | 25ea16b, flow-63; 80b3bf2, flow-64 |
+| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | met: worst link_clk path +8.12 ns, reg_clk +3.70 ns at the slow corner | 25ea16b, flow-63 |
+| scan shift at 25 MHz | setup and hold met | met: setup +21.6 ns, hold +0.012 ns at the fast corner | 25ea16b, flow-63 |
+| static IR drop | within 3% per rail | 0.19% (2.24 mV) worst on `VDD`, 0.13% (1.51 mV) on `VSS`, sign-off's static analysis with the workload's activity and ideal supplies at the TopMetal2 pins (met) | 25ea16b, flow-63 |
+| power | (no target; the workload's activity) | 111.5 mW at the typical corner: internal 78.7, switching 32.8, leakage 0.03 mW | 25ea16b, flow-63 |
+| DRC and LVS | no violation (IHP: no waiver) | the kit's decks: 0 violations of 862 rules, the macros' insides aside (density not checked); router's checker 0, sign-off's routing check passes, LVS passes (met) | 25ea16b, flow-63 |
+| antennas | no violation | none (met) | 25ea16b, flow-63 |
+| clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the flow's SPEF: core_clk 0.547 ns at the slow corner (not met), 0.263 ns fast; link_clk 0.371 and 0.164 ns; reg_clk 0.028 ns; macro leads 0.468 to 0.669 ns at the slow corner (met, the link table's the least); sign-off's clock check passes (clock slew at register pins and port register skew) | 25ea16b, flow-63 |
+| outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | 25ea16b, flow-63 |
+| utilization at floorplan | 53% starting (synthesized cells and macros) | 53% gave the outline at the RTL freeze (run flow-29), fixed since then; in that core the present RTL fills 54.5% (cells 1,170,068 um2 and macros 767,507 um2 over 3,555,513 um2, `make check-floorplan`) | 25ea16b, `make ci` |
+| pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | 25ea16b, `make ci` |
+| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed on Metal2 to Metal5 (1.97, 2.87, 1.30 and 2.33 m, 8.47 m in all); the global router's range also names TopMetal1, at no capacity | 25ea16b, flow-63 |
+| cells | about 32,000 planned | 67,134 at synthesis (1.171 mm2), twice the plan; 102,329 routed, fill aside (598 diodes, 3,797 clock gates with their copies), with 1.83 mm2 of standard cells | 5931846 and 25ea16b, flow-62 and flow-63 |
+| bucket decision latency | at most 5 cycles | 5 on the RTL and 5 on the final netlist (sign-off's gate-level bench, four `saturation` runs, cells without delays), measured by `DECISION_MAX` from a header's first grant to the route that ends its lookup, in every bench run while a descriptor is free; a header that waits for a free descriptor with all 64 in use reads above 5, as the `capacity` run requires | 25ea16b, flow-63 (sign-off bench and gate-level bench) |
+| release read latency | at most 4 cycles | 4 on the RTL and on the final netlist | 25ea16b, flow-63 (sign-off bench and gate-level bench) |
+| sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL and on the final netlist; 244 bank conflicts per 1000 cycles on the RTL before the straggler changes (`make throughput`) | 25ea16b, flow-63 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
+| withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | 25ea16b, `make ci` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN at flow-63, not signed off: 28 checks passed (drc, lvs, routing, antenna, equiv, gatesim, crossings, grid, ir, power, macros, mutants, goals and record among them); slack and electrical open under their pending rows; of the own checks, the scan shift simulation and the four-state run pass and `make check-clocks` fails on core_clk skew, so `make signoff` ended with status 2 | 25ea16b, flow-63 (the whole `make signoff`) |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the bench runs of `design.json` on the RTL.
@@ -129,10 +101,10 @@ database. The floorplan check holds the die and core to the outline fixed
 at the RTL freeze and reports the utilization in it. `make early` and
 `make check-floorplan` alone still take the repaired placement.
 
-`make ci` on commit a662932 passed here in 13 minutes 45 s from an empty
-build folder, with the machine to itself, against the 20 minutes that the
-project aims at. The last landing before this CI path, commit 8c54faa, took
-24 minutes 8 s in CI with the repaired placement.
+`make ci` on commit 25ea16b passed here through `.ci/run` in 15 minutes
+35 s from an empty build folder, beside two sign-off runs, against the 20
+minutes that the project aims at. On commit a662932, with the machine to
+itself, it took 13 minutes 45 s.
 
 ## Building
 
@@ -145,7 +117,8 @@ project aims at. The last landing before this CI path, commit 8c54faa, took
 | `make place` | placement with slew, fanout and setup repair, tie cells at their loads and a buffer at each macro output, and a timing report |
 | `make cts` | clock gates split per group of up to four registers within 80 um, clock trees on the root nets with buffers up to `sg13g2_buf_8`, registers on upper tree buffers moved to leaves and buffers over fanout 8 split, early macro and divider taps, setup repair with its strings of small rebuffer cells taken out, then hold repair at the fast and slow corners and in the shift mode |
 | `make grt` | sizing, global routing on Metal2 to Metal5 (TopMetal1 joins the router's range at no capacity, so that Metal5 stays open over the banks), antenna repair, and a timing report |
-| `make drt`, `make route`, `make final` | detailed routing with fillers, twelve rounds on twelve threads and one antenna round with the fillers lifted, kept as `5_2_drt.odb` (`drt`, stamped on its own, so that a stopped run starts again from its database); then the router again on that database in a session of its own for nine rounds, and where nets are still over the antenna ratio, their diodes and nine more rounds in another session, on `ROUTE_CORES` threads (14 by default, held in the stamps), fill and the route stage's outputs (`route`); then the final database, netlist, SPEF and GDS |
+| `make drt`, `make route`, `make final` | detailed routing with fillers, twelve rounds on twelve threads and one antenna round with the fillers lifted, kept as `5_2_drt.odb` (`drt`, stamped on its own, so that a stopped run starts again from its database); then the router again on that database in a session of its own for nine rounds, and where nets are still over the antenna ratio, their diodes and nine more rounds in another session, on `ROUTE_CORES` threads (14 by default, held in the stamps), then the nets that the router's checker still names routed again from their guides in another session (`flow/route_shorts.tcl`), fill and the route stage's outputs (`route`); then the final database, netlist, SPEF and GDS |
+| `make swaps` | cell swaps on the routed block (`flow/route_swaps.tcl`): the clock divider's flop and the drivers of pins over their slew or capacitance limit one drive up, found on the block's own extraction in one session and made in another, the touched nets routed again, in the chain to the final stage since commit 80b3bf2; run once, on run flow-63's block (run flow-64), whose sign-off did not finish |
 | `make eco` | ECO on the routed database (`flow/eco.tcl`, from `5_3_fillcell.odb`): repair on extracted parasitics at the slow corner, legalization, fillers, a new global route and detailed routing of the whole block, into `5_4_eco.odb` (the repaired database before routing in `5_4_eco_repaired.odb`); not in the chain to the final stage, since its one complete run, at commit 49c1543 on run flow-41's block, gained 0.12 ns and left more router violations; it has not been run on a later block |
 | `make views` | hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlists with and without physical cells, SDC per mode, pin order), then `make check-views`, which holds them to each other and must fail on a copy with a port removed; `make write-views check-views VIEWS_FROM=...` takes another run's final database (run on run flow-36's routed block: the views agree, and the damaged copy fails) |
 | `make signoff` | the whole `signoff run` on the final database, then the own checks below (over three hours, most of it in the kit's rule decks); fails unless the verdict is PASS, or OPEN with pending rows, and every own check passed |
@@ -175,14 +148,14 @@ committed. `signoff run signoff/evb.toml --release` on that commit gave
 SIGNOFF FAIL: 23 checks passed, record among them, and the seven open items
 failed, as a release run takes no pending row.
 
-Main has moved on from the release: the closing run is now run flow-58, and
+Main has moved on from the release: the closing run is now run flow-63, and
 `runs/signoff.csv` holds its main figures, written by `signoff run ...
 --record --only ...` (its own `--out`, with every check that gives a
-recorded figure) on its final database at commit 4341afe (setup -2.625 ns,
-8.72 m of wire, 113.2 mW). No release run, `make views` or views check was
-run on the blocks of runs flow-50 to flow-58. The integration notes give the
-figures of the release's block, except the measured latencies and rates,
-which are from run flow-58.
+recorded figure) on its final database at commit 25ea16b (setup -0.866 ns, 8.47 m of wire, 111.5 mW). No
+release run, `make views` or views check was run on the blocks of runs
+flow-50 to flow-63. The integration notes give the figures of the release's
+block, except the measured latencies and rates, which are from run
+flow-63.
 
 ## Tools
 
