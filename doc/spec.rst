@@ -1043,7 +1043,7 @@ The block as built
 ------------------
 
 This section gives the sizes and margins of the closing block, measured on
-the routed block of run flow-63 (commit 25ea16b, the RTL of 5931846). The
+the routed block of run flow-64 (commit 80b3bf2, the RTL of 5931846). The
 block is not signed off, and the misses below are on the pending list.
 
 .. list-table::
@@ -1066,22 +1066,22 @@ block is not signed off, and the misses below are on the pending list.
      - 8.47 m routed (Metal2 1.97, Metal3 2.87, Metal4 1.30, Metal5 2.33 m)
    * - ``core_clk`` tree
      - skew 0.4 ns
-     - insertion 2.894 ns mean at the slow corner (2.651 to 3.198 ns, skew 0.547 ns), 1.276 ns at the fast corner (skew 0.263 ns)
+     - insertion 2.894 ns mean at the slow corner (2.646 to 3.198 ns, skew 0.552 ns), 1.275 ns at the fast corner (skew 0.265 ns)
    * - ``link_clk`` tree
      - skew 0.4 ns
      - 1.582 ns mean at the slow corner (skew 0.371 ns), 0.686 ns at the fast corner (0.164 ns)
    * - ``reg_clk`` tree
      - at the ``core_clk`` mean
-     - 3.854 ns at the slow corner, 0.96 ns after the ``core_clk`` mean; skew 0.028 ns
+     - 3.390 ns at the slow corner, 0.50 ns after the ``core_clk`` mean; skew 0.028 ns
    * - macro lead
      - 0.7 +- 0.25 ns at the slow corner
-     - 0.468 to 0.669 ns, the link table's the least
+     - 0.468 to 0.675 ns, the link table's the least
    * - setup, slow corner
      - slack >= 0 at 8.5 ns
-     - -0.866 ns on 533 of 33,205 endpoints; typical and fast corners met
+     - -0.865 ns on 508 of 33,205 endpoints; typical and fast corners met
    * - hold
      - slack >= 0
-     - -0.118 ns at the slow corner and -0.023 ns at the typical corner, on scan hops from ``core_clk`` into ``reg_clk``; met at the fast corner and in the shift mode
+     - met at every corner in both modes (+0.082 ns at the slow corner, +0.012 ns at the fast corner)
    * - static IR drop
      - 3% per rail, shared with the hub
      - 0.19% on ``VDD`` (2.24 mV), 0.13% on ``VSS`` (1.51 mV)
@@ -1098,12 +1098,13 @@ links were queued, are no longer among the failing endpoints.
 
 The clock divider's flop lies beside the early tree buffer that clocks it,
 880 um from the clock mux that it drives, so its output carries 216 fF and
-takes 1.25 ns at the slow corner. ``reg_clk`` then reaches the register
-block 0.96 ns after the ``core_clk`` register mean, and the scan hops from
-the track stage into the register block miss hold at the slow and typical
-corners. The flow's swap
-stage after routing gives that flop, and the drivers of pins over their
-slew or capacitance limit, the next drive.
+takes 1.25 ns at the slow corner. Without the swap stage (run flow-63)
+``reg_clk`` reached the register block 0.96 ns after the ``core_clk``
+register mean, and the scan hops from the track stage into the register
+block missed hold at the slow and typical corners. The flow's swap stage
+after routing gives that flop, and the drivers of pins over their slew or
+capacitance limit, the next drive, which brings ``reg_clk`` to 0.50 ns
+after the mean and meets hold.
 
 Up to run flow-50 the flow estimated wires with the platform's figures, which
 give Metal5 0.086 fF/um. Sign-off's extraction gives 0.218 fF/um there and

@@ -254,8 +254,9 @@ and ``u_lookup.desc_state[9]``, and three buffers to ``buf_4``), legalization
 moved cells by 6.7 um at most, and 45 nets were routed again: 231, 37, 30, 3, 3
 and 0 violations in its rounds, with no net over the antenna ratio.
 
-``make signoff`` at 80b3bf2 ran from 06:31 and was stopped while the kit's
-rule decks were running (extra0 had run for over an hour). Every other check of ``signoff run`` had ended:
+``make signoff`` at 80b3bf2 ran from 06:31 to the end. Its record check
+read ``runs/signoff.csv`` as a record run had written it from this run's
+final database while the decks ran (commit eaa22a6). Its fault check of the clock report read a placed database that a stray ``make picture-routed`` at 4 threads was rebuilding in the same folder; it failed as it must.
 
 .. list-table::
    :header-rows: 1
@@ -263,21 +264,27 @@ rule decks were running (extra0 had run for over an hour). Every other check of 
    * - check (slow corner unless named)
      - run flow-63
      - run flow-64
+   * - verdict
+     - SIGNOFF OPEN, 28 passed
+     - SIGNOFF OPEN, 28 passed
    * - setup
      - -0.866 ns, 533 endpoints, TNS -136.1 ns
      - -0.865 ns, 508 endpoints, TNS -134.3 ns
-   * - hold, functional mode
-     - -0.118 ns (4 endpoints), typical -0.023 ns
-     - met at every corner (38 of 39 timing items pass, setup the one left)
+   * - hold, both modes
+     - -0.118 ns (4 endpoints), typical -0.023 ns, fast +0.012 ns
+     - +0.082 ns, typical +0.043 ns, fast +0.012 ns
    * - electrical
      - slew 8 pins, capacitance 1, fanout 1
      - fanout 1 (``clkbuf_leaf_936_core_clk``, 9 against 8)
-   * - routing, LVS, antenna, equiv, gatesim, crossings, IR, power
+   * - routing, LVS, antenna, decks, equiv, gatesim, crossings, IR, power
      - pass
      - pass
-   * - kit decks, own checks
-     - pass; ``check-clocks`` fails on skew
-     - not finished
+   * - ``reg_clk`` register mean after ``core_clk`` mean (``make check-clocks``)
+     - 0.96 ns
+     - 0.50 ns
+   * - own checks
+     - ``check-clocks`` fails on skew (0.547 ns)
+     - ``check-clocks`` fails on skew (0.552 ns); the scan shift simulation and the four-state run pass; ``make signoff`` ended with ``failed: check-clocks``
 
 The swap stage therefore closes hold and the slew and capacitance limits
 on this block. The fanout of 9 is the tap of the clock mux's scan_mode side,
@@ -288,13 +295,12 @@ still set by the append's page count.
 What is left
 ------------
 
-- Setup, -0.866 ns at the slow corner on run flow-63. The worst paths carry
+- Setup, -0.865 ns at the slow corner on run flow-64. The worst paths carry
   small cells on long wires that the repair on the global routes left, so a
   sizing pass in the swap stage is the next step, then the page count's
   logic if that is not enough.
 - The clock divider's flop lies 880 um from the clock mux. The swap stage
   only gives it a larger drive; placing it beside the mux would keep
   ``reg_clk`` on the ``core_clk`` mean as the tree stage plans.
-- The clock taps' fanout, and the ``core_clk`` skew of 0.547 ns against the
+- The clock taps' fanout, and the ``core_clk`` skew of 0.552 ns against the
   project's 0.4 ns (``make check-clocks``).
-- A whole sign-off with the swap stage.

@@ -582,10 +582,10 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 1,834,957
    * - :doc:`flow-64 <flow-62-queued-links>`
      - 80b3bf2 (flow-63's build with the swap stage)
-     - GDS, sign-off stopped while the decks ran
+     - GDS, whole sign-off
      - -0.865
      - -134.3
      - met at every corner, both modes
      - 0
-     - 0 (router's checker); routing check and LVS pass; decks not finished
+     - 0 (router's checker); routing check and LVS pass; decks 0
      - 1,835,000

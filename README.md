@@ -16,68 +16,61 @@ cells coloured by unit (ports, lookup and descriptors, allocator, write
 steering and bank queues, read path, track stage, register block) and the
 routing left out.
 
-**The block is not signed off.** Run flow-63 is the layout of commit
-5931846 (run flow-62) with the route stage of commit fc6834b, taken through
-the whole `make signoff` at commit 25ea16b. Setup misses by 0.87 ns at the
-slow corner (533 of 33,205 endpoints, TNS -136 ns), on the append's page
-count behind two small cells on long wires, and is met at the typical and
-fast corners. Hold misses at the slow and typical corners on four scan hops
-from the track stage into the register block, because the clock divider's
-flop drives the clock mux 880 um away, so `reg_clk` reaches the register
-block about 1 ns after the `core_clk` registers. Eight pins are over their
-slew limit, one over its capacitance limit and one clock buffer over the
-fanout limit. The router's checker, sign-off's routing check, LVS, the
-antenna check and the kit's rule decks are clean (density not checked),
-and every macro leads the registers by 0.47 to 0.67 ns. The verdict was
-SIGNOFF OPEN with 28 checks passed, slack and electrical open under their
-rows in `signoff/pending`, which gives each open item with its figure and
-cause. Of the project's own checks, `make check-clocks` fails on the
-`core_clk` skew (0.547 ns against 0.4 ns).
+**The block is not signed off.** Run flow-64 is the layout of commit
+5931846 (run flow-62), with the route stage of commit fc6834b (run flow-63)
+and the swap stage of commit 80b3bf2, taken through the whole `make signoff`
+at 80b3bf2. Setup misses by 0.87 ns at the slow corner (508 of 33,205
+endpoints, TNS -134 ns), on the append's page count behind small cells on
+long wires, and is met at the typical and fast corners. Hold is met at
+every corner in both modes. One clock buffer is over the fanout limit (9
+against 8), and no pin is over its slew or capacitance limit. The router's
+checker, sign-off's routing check, LVS, the antenna check and the kit's rule
+decks are clean (density not checked), and every macro leads the registers
+by 0.47 to 0.68 ns. The verdict was SIGNOFF OPEN with 28 checks passed, slack and electrical open under
+their rows in `signoff/pending`, which gives each open item with its figure
+and cause. Of the project's own checks, `make check-clocks` fails on the
+`core_clk` skew (0.552 ns against 0.4 ns).
 
-Since run flow-63 the flow swaps cells on the routed block (commit
-80b3bf2): the clock divider's flop and the drivers of pins over their slew
-or capacitance limit get the next drive. On run flow-63's block (run
-flow-64) it swapped six cells and routed 45 nets again without a violation.
-Its `make signoff` at that commit was stopped while the kit's rule decks
-were still running. Every other check of
-`signoff run` had ended: hold is met at every corner in both modes, no pin
-is over its slew or capacitance limit, setup reads -0.865 ns (508
-endpoints), only the clock leaf's fanout of 9 is left under electrical,
-and routing, LVS, antenna, equivalence and the gate-level bench pass. Without the decks and the own checks that run is not a whole
-sign-off, so run flow-63 stays the closing run.
+The swap stage gives the clock divider's flop and the drivers of pins over
+their slew or capacitance limit the next drive after routing. On run
+flow-63, the same block without it, hold missed by 0.118 ns at the slow
+corner on four scan hops into the register block, because the divider's
+flop drove the clock mux 880 um away, and eight pins were over their slew
+limit and one over its capacitance limit.
 
 The outline is fixed since the RTL freeze, where 53% starting utilization
 gave its die, and the present RTL fills 54.5% of that core.
 
 ## Targets and measured results
 
-Routed figures are from the whole `make signoff` of run flow-63 at commit
-25ea16b, unless the row says otherwise. Its build folder is run flow-62's,
+Routed figures are from the whole `make signoff` of run flow-64 at commit
+80b3bf2, unless the row says otherwise. Its build folder is run flow-62's,
 built from an empty folder at commit 5931846 up to the route stage, with
-the route stage run again at fc6834b (the same inputs but the step that
-routes the checker's last nets again).
+the route stage run again at fc6834b (run flow-63, the same inputs but the
+step that routes the checker's last nets again) and the swap stage at
+80b3bf2.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | routed: -0.866 ns WNS, 533 of 33,205 endpoints, TNS -136.1 ns (not met), on the append's page count; typical +1.81 ns and fast +2.63 ns (met); recovery and the reset paths met (`core_rst_n` into the stop synchronizer +0.259 ns) | 25ea16b, flow-63 |
-| hold, fast and slow corners | >= 0 | routed, functional mode: -0.118 ns at the slow corner (4 endpoints) and -0.023 ns at the typical corner (1), scan hops from the track stage into the register block (not met); +0.012 ns at the fast corner; shift mode met at every corner (+0.082, +0.043, +0.012 ns); with the swap stage met at every corner in both modes, in a sign-off that did not finish | 25ea16b, flow-63; 80b3bf2, flow-64 |
-| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | met: worst link_clk path +8.12 ns, reg_clk +3.70 ns at the slow corner | 25ea16b, flow-63 |
-| scan shift at 25 MHz | setup and hold met | met: setup +21.6 ns, hold +0.012 ns at the fast corner | 25ea16b, flow-63 |
-| static IR drop | within 3% per rail | 0.19% (2.24 mV) worst on `VDD`, 0.13% (1.51 mV) on `VSS`, sign-off's static analysis with the workload's activity and ideal supplies at the TopMetal2 pins (met) | 25ea16b, flow-63 |
-| power | (no target; the workload's activity) | 111.5 mW at the typical corner: internal 78.7, switching 32.8, leakage 0.03 mW | 25ea16b, flow-63 |
-| DRC and LVS | no violation (IHP: no waiver) | the kit's decks: 0 violations of 862 rules, the macros' insides aside (density not checked); router's checker 0, sign-off's routing check passes, LVS passes (met) | 25ea16b, flow-63 |
-| antennas | no violation | none (met) | 25ea16b, flow-63 |
-| clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the flow's SPEF: core_clk 0.547 ns at the slow corner (not met), 0.263 ns fast; link_clk 0.371 and 0.164 ns; reg_clk 0.028 ns; macro leads 0.468 to 0.669 ns at the slow corner (met, the link table's the least); sign-off's clock check passes (clock slew at register pins and port register skew) | 25ea16b, flow-63 |
-| outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | 25ea16b, flow-63 |
+| core clock, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | setup slack >= 0 at 8.5 ns | routed: -0.865 ns WNS, 508 of 33,205 endpoints, TNS -134.3 ns (not met), on the append's page count; typical +1.81 ns and fast +2.63 ns (met); recovery and the reset paths met (`core_rst_n` into the stop synchronizer +0.259 ns) | 80b3bf2, flow-64 |
+| hold, fast and slow corners | >= 0 | routed, both modes: +0.082 ns at the slow corner, +0.043 ns typical, +0.012 ns fast (met); on run flow-63, without the swap stage, -0.118 ns at the slow corner on four scan hops into the register block | 80b3bf2, flow-64; 25ea16b, flow-63 |
+| link clock 40.08 MHz, register clock 58.8 MHz | setup slack >= 0 | met: worst link_clk path +8.12 ns, reg_clk +3.21 ns at the slow corner | 80b3bf2, flow-64 |
+| scan shift at 25 MHz | setup and hold met | met: setup +21.6 ns, hold +0.012 ns at the fast corner | 80b3bf2, flow-64 |
+| static IR drop | within 3% per rail | 0.19% (2.24 mV) worst on `VDD`, 0.13% (1.51 mV) on `VSS`, sign-off's static analysis with the workload's activity and ideal supplies at the TopMetal2 pins (met) | 80b3bf2, flow-64 |
+| power | (no target; the workload's activity) | 111.5 mW at the typical corner: internal 78.7, switching 32.8, leakage 0.03 mW | 80b3bf2, flow-64 |
+| DRC and LVS | no violation (IHP: no waiver) | the kit's decks: 0 violations of 862 rules, the macros' insides aside (density not checked); router's checker 0, sign-off's routing check passes, LVS passes (met) | 80b3bf2, flow-64 |
+| antennas | no violation | none (met) | 80b3bf2, flow-64 |
+| clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the flow's SPEF: core_clk 0.552 ns at the slow corner (not met), 0.265 ns fast; link_clk 0.371 and 0.164 ns; reg_clk 0.028 ns, its registers 0.50 ns after the core_clk mean; macro leads 0.468 to 0.675 ns at the slow corner (met, the link table's the least); sign-off's clock check passes (clock slew at register pins and port register skew) | 80b3bf2, flow-64 |
+| outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | 80b3bf2, flow-64 |
 | utilization at floorplan | 53% starting (synthesized cells and macros) | 53% gave the outline at the RTL freeze (run flow-29), fixed since then; in that core the present RTL fills 54.5% (cells 1,170,068 um2 and macros 767,507 um2 over 3,555,513 um2, `make check-floorplan`) | 25ea16b, `make ci` |
 | pin edges | sources north; streams, abort south; track west to east; AXI4-Lite east | every signal pin on its edge (`tests/check_floorplan.tcl`) | 25ea16b, `make ci` |
-| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed on Metal2 to Metal5 (1.97, 2.87, 1.30 and 2.33 m, 8.47 m in all); the global router's range also names TopMetal1, at no capacity | 25ea16b, flow-63 |
-| cells | about 32,000 planned | 67,134 at synthesis (1.171 mm2), twice the plan; 102,329 routed, fill aside (598 diodes, 3,797 clock gates with their copies), with 1.83 mm2 of standard cells | 5931846 and 25ea16b, flow-62 and flow-63 |
-| bucket decision latency | at most 5 cycles | 5 on the RTL and 5 on the final netlist (sign-off's gate-level bench, four `saturation` runs, cells without delays), measured by `DECISION_MAX` from a header's first grant to the route that ends its lookup, in every bench run while a descriptor is free; a header that waits for a free descriptor with all 64 in use reads above 5, as the `capacity` run requires | 25ea16b, flow-63 (sign-off bench and gate-level bench) |
-| release read latency | at most 4 cycles | 4 on the RTL and on the final netlist | 25ea16b, flow-63 (sign-off bench and gate-level bench) |
-| sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL and on the final netlist; 244 bank conflicts per 1000 cycles on the RTL before the straggler changes (`make throughput`) | 25ea16b, flow-63 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
+| layers | signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | routed on Metal2 to Metal5 (1.97, 2.87, 1.30 and 2.33 m, 8.47 m in all); the global router's range also names TopMetal1, at no capacity | 80b3bf2, flow-64 |
+| cells | about 32,000 planned | 67,134 at synthesis (1.171 mm2), twice the plan; 102,329 routed, fill aside (598 diodes, 3,797 clock gates with their copies), with 1.83 mm2 of standard cells | 5931846 and 80b3bf2, flow-62 and flow-64 |
+| bucket decision latency | at most 5 cycles | 5 on the RTL and 5 on the final netlist (sign-off's gate-level bench, four `saturation` runs, cells without delays), measured by `DECISION_MAX` from a header's first grant to the route that ends its lookup, in every bench run while a descriptor is free; a header that waits for a free descriptor with all 64 in use reads above 5, as the `capacity` run requires | 80b3bf2, flow-64 (sign-off bench and gate-level bench) |
+| release read latency | at most 4 cycles | 4 on the RTL and on the final netlist | 80b3bf2, flow-64 (sign-off bench and gate-level bench) |
+| sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL and on the final netlist; 244 bank conflicts per 1000 cycles on the RTL before the straggler changes (`make throughput`) | 80b3bf2, flow-64 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
 | withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | 25ea16b, `make ci` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN at flow-63, not signed off: 28 checks passed (drc, lvs, routing, antenna, equiv, gatesim, crossings, grid, ir, power, macros, mutants, goals and record among them); slack and electrical open under their pending rows; of the own checks, the scan shift simulation and the four-state run pass and `make check-clocks` fails on core_clk skew, so `make signoff` ended with status 2 | 25ea16b, flow-63 (the whole `make signoff`) |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN with 28 checks passed at flow-64, not signed off; slack (setup) and electrical (one clock buffer's fanout) open under their pending rows; of the own checks, the scan shift simulation and the four-state run pass and `make check-clocks` fails on core_clk skew, so `make signoff` ended with status 2; run flow-63 gave SIGNOFF OPEN with 28 checks passed | 80b3bf2, flow-64 (the whole `make signoff`) |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the bench runs of `design.json` on the RTL.
@@ -118,7 +111,7 @@ itself, it took 13 minutes 45 s.
 | `make cts` | clock gates split per group of up to four registers within 80 um, clock trees on the root nets with buffers up to `sg13g2_buf_8`, registers on upper tree buffers moved to leaves and buffers over fanout 8 split, early macro and divider taps, setup repair with its strings of small rebuffer cells taken out, then hold repair at the fast and slow corners and in the shift mode |
 | `make grt` | sizing, global routing on Metal2 to Metal5 (TopMetal1 joins the router's range at no capacity, so that Metal5 stays open over the banks), antenna repair, and a timing report |
 | `make drt`, `make route`, `make final` | detailed routing with fillers, twelve rounds on twelve threads and one antenna round with the fillers lifted, kept as `5_2_drt.odb` (`drt`, stamped on its own, so that a stopped run starts again from its database); then the router again on that database in a session of its own for nine rounds, and where nets are still over the antenna ratio, their diodes and nine more rounds in another session, on `ROUTE_CORES` threads (14 by default, held in the stamps), then the nets that the router's checker still names routed again from their guides in another session (`flow/route_shorts.tcl`), fill and the route stage's outputs (`route`); then the final database, netlist, SPEF and GDS |
-| `make swaps` | cell swaps on the routed block (`flow/route_swaps.tcl`): the clock divider's flop and the drivers of pins over their slew or capacitance limit one drive up, found on the block's own extraction in one session and made in another, the touched nets routed again, in the chain to the final stage since commit 80b3bf2; run once, on run flow-63's block (run flow-64), whose sign-off did not finish |
+| `make swaps` | cell swaps on the routed block (`flow/route_swaps.tcl`): the clock divider's flop and the drivers of pins over their slew or capacitance limit one drive up, found on the block's own extraction in one session and made in another, the touched nets routed again, in the chain to the final stage since commit 80b3bf2; run once, on run flow-63's block (run flow-64) |
 | `make eco` | ECO on the routed database (`flow/eco.tcl`, from `5_3_fillcell.odb`): repair on extracted parasitics at the slow corner, legalization, fillers, a new global route and detailed routing of the whole block, into `5_4_eco.odb` (the repaired database before routing in `5_4_eco_repaired.odb`); not in the chain to the final stage, since its one complete run, at commit 49c1543 on run flow-41's block, gained 0.12 ns and left more router violations; it has not been run on a later block |
 | `make views` | hand-off views in `build/views` (GDS, LEF, Liberty and SPEF per corner, netlists with and without physical cells, SDC per mode, pin order), then `make check-views`, which holds them to each other and must fail on a copy with a port removed; `make write-views check-views VIEWS_FROM=...` takes another run's final database (run on run flow-36's routed block: the views agree, and the damaged copy fails) |
 | `make signoff` | the whole `signoff run` on the final database, then the own checks below (over three hours, most of it in the kit's rule decks); fails unless the verdict is PASS, or OPEN with pending rows, and every own check passed |
@@ -148,14 +141,14 @@ committed. `signoff run signoff/evb.toml --release` on that commit gave
 SIGNOFF FAIL: 23 checks passed, record among them, and the seven open items
 failed, as a release run takes no pending row.
 
-Main has moved on from the release: the closing run is now run flow-63, and
+Main has moved on from the release: the closing run is now run flow-64, and
 `runs/signoff.csv` holds its main figures, written by `signoff run ...
 --record --only ...` (its own `--out`, with every check that gives a
-recorded figure) on its final database at commit 25ea16b (setup -0.866 ns, 8.47 m of wire, 111.5 mW). No
-release run, `make views` or views check was run on the blocks of runs
-flow-50 to flow-63. The integration notes give the figures of the release's
-block, except the measured latencies and rates, which are from run
-flow-63.
+recorded figure) on its final database at commit 80b3bf2 (setup -0.865 ns,
+hold +0.012 ns, 8.47 m of wire, 111.5 mW). No release run, `make views` or
+views check was run on the blocks of runs flow-50 to flow-64. The
+integration notes give the figures of the release's block, except the
+measured latencies and rates, which are from run flow-64.
 
 ## Tools
 
