@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SETTINGS = NUM_CORES=$(NUM_CORES) SRC_FIFO_DEPTH=$(SRC_FIFO_DEPTH)
 
-.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place-legal place cts grt drt route swaps eco final views write-views check-views signoff check-clocks check-clocks-fault check-withdrawn picture picture-routed clean-flow model scan-sim xsim throughput
+.PHONY: all ci function early check-floorplan kit synth floorplan place-gp place-legal place cts grt drt route swaps eco final views write-views check-views signoff check-clocks check-clocks-fault check-antenna-gds check-withdrawn picture picture-routed clean-flow model scan-sim xsim throughput
 
 all: place
 
@@ -352,16 +352,52 @@ check-clocks-fault: place
 	    echo "check-clocks: the placed block without a tree passed"; exit 1; fi
 	@grep -m3 "FAIL" $(BUILD)/clocks_fault.log | sed 's/^/check-clocks: placed block: /'
 
-# The whole sign-off on the final database, then the project's own checks. Every check runs; the
+# The kit's antenna deck in a strict form (a driver or diode counts only from the metal layer that
+# joins it, and no net is taken as protected as a whole), run on the GDS with the macros merged,
+# where the metal and gates inside the SRAMs count too. The deck is copied into the build folder
+# and changed there at run time; the check first runs it on two small layouts of tests/antenna_fault.py,
+# and must fail on the gate without a diode and pass on the gate with one.
+ANTENNA_GDS ?= $(RESULTS)/6_final.gds
+ANTENNA_DIR := $(CURDIR)/build/antenna_gds
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_RUN = timeout 10800 klayout -b -r $(ANTENNA_DIR)/strict.drc -rd topcell=evb_top -rd threads=$(NUM_CORES)
+check-antenna-gds:
+	@rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)/fault
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc && grep -q '{ "d" => diode, var =>' $(ANTENNA_DIR)/strict.drc && \
+	    grep -qF 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DIR)/strict.drc && grep -q "^script_dir = '/" $(ANTENNA_DIR)/strict.drc || { \
+	    echo "check-antenna-gds: FAIL, the kit's antenna deck did not take the strict changes"; exit 1; }
+	@$${PYTHON_EXE:?PYTHON_EXE must name a Python with the klayout module} tests/antenna_fault.py $(ANTENNA_DIR)/fault
+	@for case in bad good; do \
+	    $(ANTENNA_RUN) -rd input=$(ANTENNA_DIR)/fault/antenna_$$case.gds -rd report=$(ANTENNA_DIR)/fault/$$case.lyrdb \
+	        > $(ANTENNA_DIR)/fault/$$case.log 2>&1 || { tail -5 $(ANTENNA_DIR)/fault/$$case.log; \
+	        echo "check-antenna-gds: FAIL, the deck stopped on the $$case fault layout"; exit 1; }; \
+	done
+	@if python3 tests/check_antenna_gds.py $(ANTENNA_DIR)/fault/bad.lyrdb $(ANTENNA_DIR)/fault/bad.log > $(ANTENNA_DIR)/fault/bad.txt 2>&1; then \
+	    echo "check-antenna-gds: FAIL, a gate on a Metal4 plate of 1000 times its area passed"; exit 1; fi
+	@python3 tests/check_antenna_gds.py $(ANTENNA_DIR)/fault/good.lyrdb $(ANTENNA_DIR)/fault/good.log > $(ANTENNA_DIR)/fault/good.txt 2>&1 || { \
+	    cat $(ANTENNA_DIR)/fault/good.txt; echo "check-antenna-gds: FAIL, the same gate with a diode on Metal1 failed"; exit 1; }
+	@echo "check-antenna-gds: fault layouts: without the diode, $$(grep -m1 '^gate at' $(ANTENNA_DIR)/fault/bad.txt); with it, no marker"
+	@$(ANTENNA_RUN) -rd input=$(ANTENNA_GDS) -rd report=$(ANTENNA_DIR)/evb.lyrdb > $(ANTENNA_DIR)/evb.log 2>&1 || { \
+	    tail -5 $(ANTENNA_DIR)/evb.log; echo "check-antenna-gds: FAIL, the deck stopped on $(ANTENNA_GDS)"; exit 1; }
+	@python3 tests/check_antenna_gds.py $(ANTENNA_DIR)/evb.lyrdb $(ANTENNA_DIR)/evb.log 2>&1 | tee $(ANTENNA_DIR)/check.txt; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# The whole sign-off on the final database, then the project's own checks, the antenna deck on the
+# GDS beside sign-off since it takes the longest. Every check runs; the
 # target then fails unless the verdict is PASS, or OPEN with rows standing in signoff/pending, and
 # every own check passed.
 signoff: final
 	@mkdir -p build; failed=""; \
+	    $(MAKE) --no-print-directory check-antenna-gds > build/check-antenna-gds.log 2>&1 & antenna_pid=$$!; \
 	    signoff run signoff/evb.toml -j $(NUM_CORES) --out build/signoff/whole 2>&1 | tee build/signoff-whole.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || failed="$$failed signoff-run"; \
 	    for check in check-clocks check-clocks-fault "scan-sim SCAN_SIM_ODB=$(RESULTS)/6_final.odb" xsim; do \
 	        $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
 	    done; \
+	    wait $$antenna_pid || failed="$$failed check-antenna-gds"; \
+	    cat build/check-antenna-gds.log; \
 	    verdict=$$(grep -oE "^SIGNOFF (PASS|OPEN|FAIL|ERROR)" build/signoff-whole.log | tail -1); \
 	    pending=$$(grep -cE "^[^#[:space:]]" signoff/pending 2>/dev/null); \
 	    case "$$verdict" in \
