@@ -209,10 +209,11 @@ cts: place
 	            openroad -exit -no_splash -threads $(NUM_CORES) flow/hold_repair.tcl > $(LOGS)/4_4_hold_shift.log 2>&1 && \
 	        cp $(RESULTS)/4_4_hold_shift.odb $(RESULTS)/4_cts.odb'
 
-# Global routing with repair and antenna diodes; judged for overflow and timing before detailed routing
+# Global routing with the SRAMs' antenna diodes (flow/macro_diodes.tcl), repair and antenna diodes; judged
+# for overflow and timing before detailed routing
 grt: cts
 	@$(STAMP) $(STAMPS)/grt.sha256 $(RESULTS)/5_1_grt.odb "$(SETTINGS)" \
-	    $(STAMPS)/cts.sha256 flow/config.mk flow/fastroute.tcl flow/grt_pre.tcl flow/report_grt.tcl flow/wire_rc.tcl -- \
+	    $(STAMPS)/cts.sha256 flow/config.mk flow/fastroute.tcl flow/grt_pre.tcl flow/macro_diodes.tcl flow/report_grt.tcl flow/wire_rc.tcl -- \
 	    sh -c '$(ORFS) do-5_1_grt && \
 	        grep -E "overflow|GRT-0096|^(tns|wns|worst slack)|Failing" $(LOGS)/5_1_grt.log | tee $(REPORTS)/grt_summary.txt'
 

@@ -12,6 +12,10 @@ report_wns
 report_tns
 report_worst_slack -min
 
+# Antenna diodes at the SRAMs' inputs and at the gates that the SRAMs drive, after the sizing's
+# legalization, so that it moves none of them
+source [file join [file dirname [info script]] macro_diodes.tcl]
+
 # The supplies lose any dont_touch. The hold repair marked every port net into a kept scan
 # buffer, and that took in VSS, so the repair here stopped when it removed a buffer
 # ([ERROR ODB-0372] Attempt to disconnect iterm place36223/VSS of dont_touch net VSS, run flow-36).
