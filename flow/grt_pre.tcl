@@ -1,3 +1,8 @@
+# Antenna diodes at the SRAMs' inputs and at the gates that the SRAMs drive, before anything here
+# estimates parasitics: put in after the sizing's estimate, they left the estimator's state
+# inconsistent, and the stock repair on the global routes stopped with EST-0104.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+
 # Setup repair by sizing only, ahead of global routing. The hold buffers and their legalization at
 # the clock tree stage stretched some nets, and resizing adds no cell, so the placement moves little.
 source $::env(LAYER_PARASITICS_FILE)
@@ -11,10 +16,6 @@ estimate_parasitics -placement
 report_wns
 report_tns
 report_worst_slack -min
-
-# Antenna diodes at the SRAMs' inputs and at the gates that the SRAMs drive, after the sizing's
-# legalization, so that it moves none of them
-source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # The supplies lose any dont_touch. The hold repair marked every port net into a kept scan
 # buffer, and that took in VSS, so the repair here stopped when it removed a buffer
