@@ -248,21 +248,26 @@ route: drt
 	            grep -E "Number of violations|^route_shorts:" $(LOGS)/5_2_route_shorts.log | tail -2; fi && \
 	        $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc'
 
-# Cell swaps on the routed block (flow/route_swaps.tcl): the clock divider's flop and the drivers of
-# pins over their slew or capacitance limit one drive up, found on the block's own extraction in one
-# session and made in another, then legalization and the touched nets routed again in a session of
-# their own, the checker's last nets routed again as in the route stage. The result replaces the
-# route stage's 5_route.odb, and a rerun starts again from 5_3_fillcell.odb.
+# Cell swaps on the routed block (flow/route_swaps.tcl): the drivers of SRAM inputs within 20 ps of
+# a hold miss at the fast corner one drive down (found in a session of their own), the clock
+# divider's flop and the drivers of pins over their slew or capacitance limit one drive up, found on
+# the block's own extraction in one session and made in another, then legalization and the touched
+# nets routed again in a session of their own, the checker's last nets routed again as in the route
+# stage. The result replaces the route stage's 5_route.odb, and a rerun starts again from
+# 5_3_fillcell.odb.
 SWAPS = PLATFORM_DIR=$(KIT_DIR) EVB_SWAPS=$(RESULTS)/5_4_swaps.txt
 swaps: route
 	@$(STAMP) $(STAMPS)/swaps.sha256 $(RESULTS)/5_4_swaps.odb "$(ROUTE_SETTINGS)" \
 	    $(STAMPS)/route.sha256 $(SDC_FILES) flow/route_swaps.tcl flow/route_rounds.tcl flow/route_shorts.tcl -- \
-	    sh -c '$(SWAPS) EVB_STEP=find EVB_ODB_IN=$(RESULTS)/5_3_fillcell.odb EVB_RCX_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules \
+	    sh -c '$(SWAPS) EVB_STEP=hold EVB_ODB_IN=$(RESULTS)/5_3_fillcell.odb EVB_RCX_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules \
+	            EVB_SDC_FILE=constraints/evb_func.sdc \
+	            openroad -exit -no_splash -threads $(NUM_CORES) flow/route_swaps.tcl > $(LOGS)/5_4_swaps_hold.log 2>&1 && \
+	        $(SWAPS) EVB_STEP=find EVB_ODB_IN=$(RESULTS)/5_3_fillcell.odb EVB_RCX_RULES=$(KIT_DIR)/IHP_rcx_patterns.rules \
 	            EVB_SDC_FILE=constraints/evb_func.sdc \
 	            openroad -exit -no_splash -threads $(NUM_CORES) flow/route_swaps.tcl > $(LOGS)/5_4_swaps_find.log 2>&1 && \
 	        $(SWAPS) EVB_STEP=apply EVB_ODB_IN=$(RESULTS)/5_3_fillcell.odb EVB_ODB_OUT=$(RESULTS)/5_4_swaps_placed.odb \
 	            openroad -exit -no_splash flow/route_swaps.tcl > $(LOGS)/5_4_swaps_apply.log 2>&1 && \
-	        grep -E "^route_swaps:" $(LOGS)/5_4_swaps_find.log $(LOGS)/5_4_swaps_apply.log && \
+	        grep -E "^route_swaps:" $(LOGS)/5_4_swaps_hold.log $(LOGS)/5_4_swaps_find.log $(LOGS)/5_4_swaps_apply.log && \
 	        EVB_ODB_OUT=$(RESULTS)/5_4_swaps.odb EVB_REPORTS=$(REPORTS) EVB_THREADS=$(ROUTE_CORES) \
 	            EVB_ODB_IN=$(RESULTS)/5_4_swaps_placed.odb EVB_ANTENNA_REPAIR=0 \
 	            openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_4_swaps_route.log 2>&1 && \

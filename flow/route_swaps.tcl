@@ -8,11 +8,17 @@
 # The extraction rewrites the wires in the database, and the router then refuses its own slanted
 # jogs at the ports ([ERROR DRT-1010]), so the swaps are found in one session (EVB_STEP find) and
 # made on the database as routed in another (EVB_STEP apply).
-#   EVB_STEP                  find or apply
+# Before them, at the fast corner in a session of its own (EVB_STEP hold), each SRAM input that
+# misses hold, or meets it by less than 20 ps, gets its net's driver one drive down; the slow
+# session makes those swaps first and takes back any that leaves the pin less than 0.5 ns of setup
+# slack. On run flow-65 one SRAM data input missed hold by 4.5 ps at sign-off's fast corner,
+# behind a buf_4.
+#   EVB_STEP                  hold, find or apply
 #   EVB_ODB_IN, EVB_ODB_OUT   routed database in and out (apply)
-#   EVB_SWAPS                 the list of swaps, one "instance master" a line
-#   EVB_RCX_RULES             extraction rules (find)
-#   EVB_SDC_FILE              functional constraints (find)
+#   EVB_SWAPS                 the list of swaps, one "instance master" a line; the hold step writes
+#                             EVB_SWAPS.hold
+#   EVB_RCX_RULES             extraction rules (hold, find)
+#   EVB_SDC_FILE              functional constraints (hold, find)
 read_db $::env(EVB_ODB_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -73,30 +79,66 @@ if {$::env(EVB_STEP) eq "apply"} {
   exit
 }
 
-foreach lib [lsort [glob $::env(PLATFORM_DIR)/lib/*_slow_1p08V_125C.lib]] {
+set hold_step [expr {$::env(EVB_STEP) eq "hold"}]
+if {$hold_step} {
+  set libs [concat [glob $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib] \
+    [glob $::env(PLATFORM_DIR)/lib/RM_*_fast_1p32V_m55C.lib]]
+} else {
+  set libs [glob $::env(PLATFORM_DIR)/lib/*_slow_1p08V_125C.lib]
+}
+foreach lib [lsort $libs] {
   if {[string match *sg13g2_io* $lib] || [string match *1p35V* $lib]} {
     continue
   }
   read_liberty $lib
 }
 
-# Sign-off takes the rules' capacitance times 1.12 at the slow corner; 1.15 keeps a small margin.
+# Sign-off takes the rules' capacitance times 1.12 at the slow corner and 0.88 at the fast one;
+# 1.15 and 0.85 keep a small margin.
+set rc_factor [expr {$hold_step ? 0.85 : 1.15}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(EVB_RCX_RULES)
-adjust_rc -cc_factor 1.15 -gndc_factor 1.15
-write_spef $::env(EVB_SWAPS).spef
-read_spef $::env(EVB_SWAPS).spef
+adjust_rc -cc_factor $rc_factor -gndc_factor $rc_factor
+write_spef $::env(EVB_SWAPS).$::env(EVB_STEP).spef
+read_spef $::env(EVB_SWAPS).$::env(EVB_STEP).spef
 set ::clock_tree_built 1
 source $::env(EVB_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# next drive of the same cell, or "" at the largest
-proc evb_next_drive {master} {
+# input pins of the SRAMs, with a net
+proc evb_macro_inputs {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}
+
+# the one driver of the net on a pin
+proc evb_driver {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+}
+
+# next drive of the same cell, up or down, or "" at the end of the range
+proc evb_next_drive {master {way up}} {
   if {![regexp {^(.*_)([0-9]+)$} [$master getName] all stem drive]} {
     return ""
   }
-  foreach next {2 4 8 16} {
-    if {$next > $drive} {
+  set range [expr {$way eq "up" ? {2 4 8 16} : {8 4 2 1}}]
+  foreach next $range {
+    if {$way eq "up" ? $next > $drive : $next < $drive} {
       set found [$::db findMaster $stem$next]
       if {$found ne "NULL"} {
         return $found
@@ -106,8 +148,37 @@ proc evb_next_drive {master} {
   return ""
 }
 
+# SRAM inputs within 20 ps of a hold miss at the fast corner: their drivers one drive down
+if {$hold_step} {
+  set list [open $::env(EVB_SWAPS).hold w]
+  set count 0
+  foreach pin [evb_macro_inputs] {
+    set slack [get_property [get_pins $pin] slack_min]
+    if {$slack eq "" || $slack == "INF" || $slack >= 0.020} {
+      continue
+    }
+    set inst [evb_driver $pin]
+    if {$inst eq "" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      puts "route_swaps: $pin hold slack [format %.4f $slack] ns, no driver to size down"
+      continue
+    }
+    set down [evb_next_drive [$inst getMaster] down]
+    if {$down eq ""} {
+      puts "route_swaps: $pin hold slack [format %.4f $slack] ns, [$inst getName] ([[$inst getMaster] getName]) has no smaller drive"
+      continue
+    }
+    puts "route_swaps: $pin hold slack [format %.4f $slack] ns, [$inst getName] [[$inst getMaster] getName] to [$down getName]"
+    puts $list "$pin [$inst getName] [$down getName]"
+    incr count
+  }
+  close $list
+  puts "route_swaps: $count SRAM inputs within 20 ps of a hold miss"
+  exit
+}
+
 # The swaps are made here too, so that each round sees the last one's.
 set swaps {}
+set original {}
 proc evb_swap {inst reason} {
   set next [evb_next_drive [$inst getMaster]]
   if {$next eq ""} {
@@ -115,9 +186,36 @@ proc evb_swap {inst reason} {
     return 0
   }
   puts "route_swaps: [$inst getName] [[$inst getMaster] getName] to [$next getName], $reason"
+  if {![dict exists $::original [$inst getName]]} {
+    dict set ::original [$inst getName] [[$inst getMaster] getName]
+  }
   $inst swapMaster $next
   dict set ::swaps [$inst getName] [$next getName]
   return 1
+}
+
+# the hold step's swaps, each kept only while its SRAM pin keeps 0.5 ns of setup slack
+if {[file exists $::env(EVB_SWAPS).hold]} {
+  set list [open $::env(EVB_SWAPS).hold]
+  foreach line [split [read $list] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line pin name master
+    set inst [$block findInst $name]
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster $master]
+    set slack [get_property [get_pins $pin] slack_max]
+    if {$slack < 0.5} {
+      puts "route_swaps: $name back to $old, setup slack at $pin [format %.3f $slack] ns"
+      $inst swapMaster [$db findMaster $old]
+      continue
+    }
+    puts "route_swaps: $name $old to $master, hold at $pin, setup slack [format %.3f $slack] ns"
+    dict set ::swaps $name $master
+    dict set ::original $name $old
+  }
+  close $list
 }
 
 # clock divider flop
@@ -160,8 +258,15 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 set list [open $::env(EVB_SWAPS) w]
+# a cell that a later swap took back to its own master is left out
+set kept 0
 dict for {name master} $swaps {
+  if {$master eq [dict get $original $name]} {
+    puts "route_swaps: $name is back at $master"
+    continue
+  }
   puts $list "$name $master"
+  incr kept
 }
 close $list
-puts "route_swaps: [dict size $swaps] swaps found"
+puts "route_swaps: $kept swaps found"
