@@ -251,7 +251,8 @@ route: drt
 # Cell swaps on the routed block (flow/route_swaps.tcl): the drivers of SRAM inputs within 20 ps of
 # a hold miss at the fast corner one drive down (found in a session of their own), the clock
 # divider's flop and the drivers of pins over their slew or capacitance limit one drive up, found on
-# the block's own extraction in one session and made in another, then legalization and the touched
+# the block's own extraction in one session and made in another, then a hard blockage 3 um wide
+# round every macro, legalization, which moves the cells in that band out of it, and the touched
 # nets routed again in a session of their own, the checker's last nets routed again as in the route
 # stage. The result replaces the route stage's 5_route.odb, and a rerun starts again from
 # 5_3_fillcell.odb.

@@ -48,9 +48,54 @@ if {$::env(EVB_STEP) eq "apply"} {
   close $list
   puts "route_swaps: $swapped cells swapped"
 
-  # legalization with the fillers lifted, then the touched nets lose their wires
+  # A hard blockage 3 um wide round every macro, where no cell may stand. The SRAMs' NWell reaches
+  # their edge (0.225 um past it on the pin side) and is unconnected in the layout that sign-off's
+  # rule decks read, and a cell's NWell reaches 0.24 um past its sides and 0.39 um past its top, so
+  # a cell nearer a macro than about 2.3 um breaks NW.b1 (1.8 um of PWell between NWells of
+  # different nets). The global routing stage makes the macros' wider keep-out soft for the SRAM
+  # diodes, and on run flow-65 the diodes, three buffers and the fillers that stood against the
+  # macros gave 1,407 NW.b1 markers. Cells in the band, the fixed SRAM diodes among them, are moved
+  # out by the legalization below, and the diodes are fixed again after it.
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {round(3.0 * $dbu)}]
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend bands [list [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] \
+        [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]]
+    }
+  }
   remove_fillers
+  set refix {}
+  set in_band 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach b $bands {
+      lassign $b x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+          $inst setPlacementStatus PLACED
+          lappend refix $inst
+        }
+        incr in_band
+        break
+      }
+    }
+  }
+  foreach b $bands {
+    odb::dbBlockage_create $block {*}$b
+  }
+  puts "route_swaps: $in_band cells within 3 um of a macro, [llength $refix] of them fixed diodes"
+
+  # legalization with the fillers lifted, then the touched nets lose their wires
   detailed_placement
+  foreach inst $refix {
+    $inst setPlacementStatus FIRM
+  }
   check_placement
   set touched {}
   foreach inst [$block getInsts] {
@@ -72,6 +117,23 @@ if {$::env(EVB_STEP) eq "apply"} {
   puts "route_swaps: [llength $touched] nets to route again"
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   check_placement
+  set left 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach b $bands {
+      lassign $b x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        incr left
+        break
+      }
+    }
+  }
+  if {$left > 0} {
+    error "route_swaps: $left cells, fillers included, still within 3 um of a macro"
+  }
 
   set out $::env(EVB_ODB_OUT)
   write_db $out.swaps
