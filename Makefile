@@ -253,8 +253,9 @@ route: drt
 # divider's flop and the drivers of pins over their slew or capacitance limit one drive up, found on
 # the block's own extraction in one session and made in another, then a hard blockage 3 um wide
 # round every macro, legalization, which moves the cells in that band out of it, and the touched
-# nets routed again in a session of their own, the checker's last nets routed again as in the route
-# stage. The result replaces the route stage's 5_route.odb, and a rerun starts again from
+# nets routed again in a session of their own, with diodes on the nets left over the antenna ratio
+# and the router again in another session, and the checker's last nets routed again, as in the
+# route stage. The result replaces the route stage's 5_route.odb, and a rerun starts again from
 # 5_3_fillcell.odb.
 SWAPS = PLATFORM_DIR=$(KIT_DIR) EVB_SWAPS=$(RESULTS)/5_4_swaps.txt
 swaps: route
@@ -270,9 +271,14 @@ swaps: route
 	            openroad -exit -no_splash flow/route_swaps.tcl > $(LOGS)/5_4_swaps_apply.log 2>&1 && \
 	        grep -E "^route_swaps:" $(LOGS)/5_4_swaps_hold.log $(LOGS)/5_4_swaps_find.log $(LOGS)/5_4_swaps_apply.log && \
 	        EVB_ODB_OUT=$(RESULTS)/5_4_swaps.odb EVB_REPORTS=$(REPORTS) EVB_THREADS=$(ROUTE_CORES) \
-	            EVB_ODB_IN=$(RESULTS)/5_4_swaps_placed.odb EVB_ANTENNA_REPAIR=0 \
+	            EVB_ODB_IN=$(RESULTS)/5_4_swaps_placed.odb EVB_ANTENNA_REPAIR=1 \
 	            openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_4_swaps_route.log 2>&1 && \
 	        grep -E "Number of violations|^route_rounds:" $(LOGS)/5_4_swaps_route.log | tail -2 && \
+	        if [ -f $(RESULTS)/5_4_swaps.odb.diodes ]; then \
+	            EVB_ODB_OUT=$(RESULTS)/5_4_swaps.odb EVB_REPORTS=$(REPORTS) EVB_THREADS=$(ROUTE_CORES) \
+	                EVB_ODB_IN=$(RESULTS)/5_4_swaps.odb EVB_ANTENNA_REPAIR=0 \
+	                openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_4_swaps_antenna.log 2>&1 && \
+	            grep -E "Number of violations|^route_rounds:" $(LOGS)/5_4_swaps_antenna.log | tail -2; fi && \
 	        if grep -q "net:" $(REPORTS)/5_route_drc.rpt; then \
 	            EVB_ODB_OUT=$(RESULTS)/5_4_swaps.odb EVB_REPORTS=$(REPORTS) EVB_THREADS=$(ROUTE_CORES) \
 	                EVB_ODB_IN=$(RESULTS)/5_4_swaps.odb EVB_DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
