@@ -253,9 +253,10 @@ route: drt
 # divider's flop and the drivers of pins over their slew or capacitance limit one drive up, found on
 # the block's own extraction in one session and made in another, then a hard blockage 3 um wide
 # round every macro, legalization, which moves the cells in that band out of it, and the touched
-# nets routed again in a session of their own, with diodes on the nets left over the antenna ratio
-# and the router again in another session, and the checker's last nets routed again, as in the
-# route stage. The result replaces the route stage's 5_route.odb, and a rerun starts again from
+# nets routed again in a session of their own, with diodes on the nets left over the antenna ratio;
+# while a session puts diodes in, another routes them and, twice at the most, repairs what is still
+# over the ratio, since on run flow-67 the session that routed three nets' diodes left a fourth net
+# over it; then the checker's last nets routed again, as in the route stage. The result replaces the route stage's 5_route.odb, and a rerun starts again from
 # 5_3_fillcell.odb.
 SWAPS = PLATFORM_DIR=$(KIT_DIR) EVB_SWAPS=$(RESULTS)/5_4_swaps.txt
 swaps: route
@@ -274,11 +275,14 @@ swaps: route
 	            EVB_ODB_IN=$(RESULTS)/5_4_swaps_placed.odb EVB_ANTENNA_REPAIR=1 \
 	            openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_4_swaps_route.log 2>&1 && \
 	        grep -E "Number of violations|^route_rounds:" $(LOGS)/5_4_swaps_route.log | tail -2 && \
-	        if [ -f $(RESULTS)/5_4_swaps.odb.diodes ]; then \
+	        for round in 1 2 3; do \
+	            test -f $(RESULTS)/5_4_swaps.odb.diodes || break; \
+	            repair=$$([ $$round -lt 3 ] && echo 1 || echo 0); \
 	            EVB_ODB_OUT=$(RESULTS)/5_4_swaps.odb EVB_REPORTS=$(REPORTS) EVB_THREADS=$(ROUTE_CORES) \
-	                EVB_ODB_IN=$(RESULTS)/5_4_swaps.odb EVB_ANTENNA_REPAIR=0 \
-	                openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_4_swaps_antenna.log 2>&1 && \
-	            grep -E "Number of violations|^route_rounds:" $(LOGS)/5_4_swaps_antenna.log | tail -2; fi && \
+	                EVB_ODB_IN=$(RESULTS)/5_4_swaps.odb EVB_ANTENNA_REPAIR=$$repair \
+	                openroad -exit -no_splash flow/route_rounds.tcl > $(LOGS)/5_4_swaps_antenna$$round.log 2>&1 || exit 1; \
+	            grep -E "Number of violations|^route_rounds:" $(LOGS)/5_4_swaps_antenna$$round.log | tail -2; \
+	        done && \
 	        if grep -q "net:" $(REPORTS)/5_route_drc.rpt; then \
 	            EVB_ODB_OUT=$(RESULTS)/5_4_swaps.odb EVB_REPORTS=$(REPORTS) EVB_THREADS=$(ROUTE_CORES) \
 	                EVB_ODB_IN=$(RESULTS)/5_4_swaps.odb EVB_DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
