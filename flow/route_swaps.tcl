@@ -66,24 +66,32 @@ if {$::env(EVB_STEP) eq "apply"} {
         [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]]
     }
   }
+  # the standard cells that stand in a band
+  proc evb_in_bands {block bands} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach b $bands {
+        lassign $b x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          lappend found $inst
+          break
+        }
+      }
+    }
+    return $found
+  }
   remove_fillers
   set refix {}
-  set in_band 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach b $bands {
-      lassign $b x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        if {[$inst getPlacementStatus] eq "FIRM"} {
-          $inst setPlacementStatus PLACED
-          lappend refix $inst
-        }
-        incr in_band
-        break
-      }
+  set inside [evb_in_bands $block $bands]
+  set in_band [llength $inside]
+  foreach inst $inside {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend refix $inst
     }
   }
   foreach b $bands {
@@ -117,20 +125,7 @@ if {$::env(EVB_STEP) eq "apply"} {
   puts "route_swaps: [llength $touched] nets to route again"
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   check_placement
-  set left 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach b $bands {
-      lassign $b x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        incr left
-        break
-      }
-    }
-  }
+  set left [llength [evb_in_bands $block $bands]]
   if {$left > 0} {
     error "route_swaps: $left cells, fillers included, still within 3 um of a macro"
   }
