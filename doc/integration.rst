@@ -439,7 +439,7 @@ cycles, new and existing events, and four events in one bucket. It passes on
 the RTL and on the final netlist. The bench does not count the spacing that
 reaches the lookup's last stage.
 
-The latencies and rates are from the whole sign-off of run flow-64 (the
+The latencies and rates are from the whole sign-off of run flow-67 (the
 RTL of commit 5931846, the present RTL), whose bench on the RTL and
 gate-level bench on the final netlist printed the same figures, the latter
 for all four seeds. That

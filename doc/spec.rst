@@ -1043,8 +1043,10 @@ The block as built
 ------------------
 
 This section gives the sizes and margins of the closing block, measured on
-the routed block of run flow-64 (commit 80b3bf2, the RTL of 5931846). The
-block is not signed off, and the misses below are on the pending list.
+the routed block of run flow-68 (commit 20259b8, the RTL of 5931846), with
+the clock trees as ``make check-clocks`` read them on run flow-65, the same
+trees. The block is not signed off, and the misses below are on the pending
+list.
 
 .. list-table::
    :header-rows: 1
@@ -1057,44 +1059,46 @@ block is not signed off, and the misses below are on the pending list.
      - 2434.92 by 1521.83 um (3.706 mm2), core 2399.52 by 1481.76 um, fixed at the RTL freeze
    * - standard cells
      - about 32,000
-     - 67,134 at synthesis, 102,329 routed with the tree, gate copies, repair buffers, diodes, ties and taps (1.83 mm2)
+     - 67,134 at synthesis, 104,230 routed with the tree, gate copies, repair buffers, diodes, ties and taps (1.85 mm2); 2,487 diodes, 2,056 of them beside the SRAMs' inputs and the gates that the SRAMs drive
    * - banks
      - four strips in the middle band
      - lower left corners at x 112.3, 506.4, 1575.4 and 1969.4 um, y 302.4 um, each 191.3 by 784.5 um
    * - signal wire
      - Metal2 to Metal5
-     - 8.47 m routed (Metal2 1.97, Metal3 2.87, Metal4 1.30, Metal5 2.33 m)
+     - 8.48 m routed (Metal2 1.97, Metal3 2.85, Metal4 1.31, Metal5 2.35 m)
    * - ``core_clk`` tree
      - skew 0.4 ns
-     - insertion 2.894 ns mean at the slow corner (2.646 to 3.198 ns, skew 0.552 ns), 1.275 ns at the fast corner (skew 0.265 ns)
+     - insertion 2.809 ns mean at the slow corner (2.574 to 3.100 ns, skew 0.525 ns), 1.226 ns at the fast corner (skew 0.236 ns)
    * - ``link_clk`` tree
      - skew 0.4 ns
-     - 1.582 ns mean at the slow corner (skew 0.371 ns), 0.686 ns at the fast corner (0.164 ns)
+     - 1.574 ns mean at the slow corner (skew 0.377 ns), 0.683 ns at the fast corner (0.168 ns)
    * - ``reg_clk`` tree
      - at the ``core_clk`` mean
-     - 3.390 ns at the slow corner, 0.50 ns after the ``core_clk`` mean; skew 0.028 ns
+     - 3.184 ns at the slow corner, 0.38 ns after the ``core_clk`` mean; skew 0.029 ns
    * - macro lead
      - 0.7 +- 0.25 ns at the slow corner
-     - 0.468 to 0.675 ns, the link table's the least
+     - 0.489 to 0.660 ns, the link table's the least
    * - setup, slow corner
      - slack >= 0 at 8.5 ns
-     - -0.865 ns on 508 of 33,205 endpoints; typical and fast corners met
+     - -0.778 ns on 462 of 33,205 endpoints; typical and fast corners met
    * - hold
      - slack >= 0
-     - met at every corner in both modes (+0.082 ns at the slow corner, +0.012 ns at the fast corner)
+     - met at every corner in both modes (+0.104 ns at the slow corner, +0.006 ns at the fast corner)
    * - static IR drop
      - 3% per rail, shared with the hub
-     - 0.19% on ``VDD`` (2.24 mV), 0.13% on ``VSS`` (1.51 mV)
+     - met on run flow-67 (sign-off's static analysis); 0.18% (2.16 mV) worst on run flow-65
    * - power
      - 
      - 111.5 mW on the workload at the typical corner
 
-The worst setup paths are the appends' page counts and descriptor fields,
-from the append's one-hot select through the select of the appended
-descriptor's fields. The repair on the global routes left a few small cells
-on long wires there (a ``nand2_1`` on 145 fF). The descriptors' status gate
-enables and order links, which set the worst paths before the order-list
-links were queued, are no longer among the failing endpoints.
+On run flow-68 the worst setup path runs from ``u_lookup.desc_state[43]``
+into the status clock gate of descriptor 44, and sign-off's report shows
+three more status gate enables and the drop counter among the worst
+``core_clk`` endpoints. On run flow-64, the same RTL without the SRAM
+diodes and with other routes, the worst were the appends' page counts and
+descriptor fields, behind a few small cells on long wires that the repair
+on the global routes left (a ``nand2_1`` on 145 fF). The failing endpoints
+of run flow-68 were not read beyond sign-off's report.
 
 The clock divider's flop lies beside the early tree buffer that clocks it,
 880 um from the clock mux that it drives, so its output carries 216 fF and
@@ -1103,8 +1107,24 @@ takes 1.25 ns at the slow corner. Without the swap stage (run flow-63)
 register mean, and the scan hops from the track stage into the register
 block missed hold at the slow and typical corners. The flow's swap stage
 after routing gives that flop, and the drivers of pins over their slew or
-capacitance limit, the next drive, which brings ``reg_clk`` to 0.50 ns
-after the mean and meets hold.
+capacitance limit, the next drive, which brought ``reg_clk`` to 0.50 ns
+after the mean on run flow-64 and 0.38 ns on run flow-65, and meets hold.
+
+The SRAMs' antenna diodes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's antenna check sees of an SRAM only what its LEF states. In the
+GDS with the macros merged, the SRAMs' own wire adds to the route that joins
+an input, and a gate that an SRAM output drives is joined to the SRAM's
+driver only through the metal that reaches it inside the macro. The global
+routing stage therefore puts an ``sg13g2_antennanp`` beside every SRAM input
+pin and beside each standard-cell input that an SRAM output drives
+(``flow/macro_diodes.tcl``), 1,688 and 368 on this block. The swap stage
+then keeps every cell 3 um from the macros, because the SRAMs' NWell
+reaches their edge and a cell against it breaks NW.b1; that moved 780 of
+the pin diodes by up to 7.2 um. ``make check-antenna-gds`` runs the kit's
+antenna deck in a strict form on the final GDS to see what sign-off's check
+does not.
 
 Up to run flow-50 the flow estimated wires with the platform's figures, which
 give Metal5 0.086 fF/um. Sign-off's extraction gives 0.218 fF/um there and

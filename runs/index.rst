@@ -589,3 +589,39 @@ standard-cell area, repair buffers and taps included, macros aside.
      - 0
      - 0 (router's checker); routing check and LVS pass; decks 0
      - 1,835,000
+   * - :doc:`flow-65 <flow-65-macro-diodes>`
+     - 21c2b3c (the SRAMs' antenna diodes at global routing), from an empty build folder
+     - GDS, whole sign-off
+     - -0.793
+     - -91.3
+     - -0.0045 at the fast corner (one SRAM data pin), +0.035 slow
+     - 0
+     - 0 (router's checker); routing check and LVS pass; decks 309 NW.b1 at the macro edges
+     - 1,846,553
+   * - :doc:`flow-66 <flow-65-macro-diodes>`
+     - 81a97b6 (flow-65's build with the swap stage's hold swaps)
+     - GDS, sign-off stopped in the decks
+     - -0.793
+     - -91.3
+     - met at every corner, both modes
+     - 0
+     - 0 (router's checker); routing check and LVS pass; decks not finished
+     - 
+   * - :doc:`flow-67 <flow-65-macro-diodes>`
+     - b303646 (flow-65's build with the swap stage's 3 um bands round the macros)
+     - GDS, whole sign-off
+     - -0.778
+     - -90.1
+     - met at every corner, both modes
+     - 0
+     - 0 (router's checker); routing check and LVS pass; seven of eight deck runs without a marker outside the macros, the eighth not ended when recorded
+     - 
+   * - :doc:`flow-68 <flow-65-macro-diodes>`
+     - 20259b8 (flow-65's build with the swap stage's repeated antenna repair)
+     - GDS, sign-off's timing, electrical, antenna, routing, LVS, power and constraint checks
+     - -0.778
+     - -90.1
+     - met at every corner, both modes (+0.006 fast)
+     - 0
+     - 0 (router's checker); routing check and LVS pass; decks not run
+     - 1,846,564
