@@ -152,7 +152,7 @@ Run flow-67 is run flow-66's build folder with the swap and final stages
 run again at b303646. The repair put 3 diodes in, and the session that
 routed them ended at 0 violations with a fourth net over the ratio
 (``net44099`` into an ``o21ai_1``, 390 against 200 on Metal4). ``make
-signoff`` ran on it from 09:15. Setup -0.778 ns (462 endpoints), hold met at every corner in both modes, the antenna check failing on ``net44099``, the clock buffer's fanout as before, and clocks, IR drop, LVS, routing, power and the gate-level bench passing. Seven of its eight rule deck runs ended with no marker; the wells deck's report holds 516 NW.b1 markers, all inside banks 1 and 3, which sign-off leaves out as black boxes. The eighth deck run had not ended when this record was written.
+signoff`` ran on it from 09:15. Setup -0.778 ns (462 endpoints), hold met at every corner in both modes, the antenna check failing on ``net44099``, the clock buffer's fanout as before, and clocks, IR drop, LVS, routing, power and the gate-level bench passing. The rule decks passed (drc 3 of 3, 90 minutes): no marker outside the macros, where the wells deck's report holds 516 NW.b1 markers, all inside banks 1 and 3, which sign-off leaves out as black boxes. The verdict was SIGNOFF FAIL with 26 checks passed, failed on antenna (``net44099``), slack and electrical open. The own checks after it were not waited for; their figures here are run flow-65's.
 
 Run flow-68: the antenna repair repeated
 ----------------------------------------

@@ -614,7 +614,7 @@ standard-cell area, repair buffers and taps included, macros aside.
      - -90.1
      - met at every corner, both modes
      - 0
-     - 0 (router's checker); routing check and LVS pass; seven of eight deck runs without a marker outside the macros, the eighth not ended when recorded
+     - 0 (router's checker); routing check and LVS pass; decks pass; antenna check fails on one net
      - 
    * - :doc:`flow-68 <flow-65-macro-diodes>`
      - 20259b8 (flow-65's build with the swap stage's repeated antenna repair)

@@ -76,7 +76,7 @@ commit 21c2b3c, with the swap and final stages run again.
 | scan shift at 25 MHz | setup and hold met | met: setup +21.6 ns at the slow corner, hold +0.006 ns at the fast corner | 20259b8, flow-68 |
 | static IR drop | within 3% per rail | met (sign-off's static analysis with the workload's activity and ideal supplies at the TopMetal2 pins); 0.18% (2.16 mV) worst on run flow-65 | b303646, flow-67; 21c2b3c, flow-65 |
 | power | (no target; the workload's activity) | 111.5 mW at the typical corner: internal 78.7, switching 32.8, leakage 0.03 mW | 20259b8, flow-68 |
-| DRC and LVS | no violation (IHP: no waiver) | the kit's decks on run flow-67: seven of the eight deck runs ended with no marker outside the macros (the wells deck's 516 NW.b1 markers all lie inside banks 1 and 3, which sign-off leaves out as black boxes), and the eighth had not ended when this was written (density not checked); on run flow-65, before the 3 um bands, 309 NW.b1 markers at the macro edges; router's checker 0, sign-off's routing check passes, LVS passes | b303646, flow-67; 20259b8, flow-68 |
+| DRC and LVS | no violation (IHP: no waiver) | the kit's decks on run flow-67: sign-off's drc check passes, no marker outside the macros (the wells deck's report holds 516 NW.b1 markers, all inside banks 1 and 3, which sign-off leaves out as black boxes; density not checked); on run flow-65, before the 3 um bands, 309 NW.b1 markers at the macro edges; router's checker 0, sign-off's routing check passes, LVS passes | b303646, flow-67; 20259b8, flow-68 |
 | antennas | no violation | sign-off's antenna check: none (met); `make check-antenna-gds`, the kit's deck in a strict form on the GDS with the macros merged, where sign-off's check does not see: fails on one SRAM input net of bank 0 at 209.2 on Metal2 against 200 (not met; sign-off's notes on closing for this kit let a ratio up to 220 stand in this strict form of the deck, and the check does not take that allowance), against 272 SRAM gates over the ratio on run flow-65's GDS with the SRAM diodes taken out; on run flow-64, without the SRAM diodes, two nets at SRAM inputs were over the ratio (235 and 231 against 200 on Metal4) | 20259b8, flow-68; 431a3d6, flow-64 |
 | clock skew over all registers, macro lead (design review R10) | 0.4 ns per clock; macros 0.7 +- 0.25 ns ahead | `make check-clocks` on the flow's SPEF: core_clk 0.525 ns at the slow corner (not met), 0.236 ns fast; link_clk 0.377 and 0.168 ns; reg_clk 0.029 ns; macro leads 0.489 to 0.660 ns at the slow corner (met, the link table's the least), on run flow-65; sign-off's clock check passes on run flow-67 (clock slew at register pins and port register skew) | 21c2b3c, flow-65; b303646, flow-67 |
 | outline | 1.6:1, long west to east | 1.600:1, die 2434.92 x 1521.83 um, core 2399.52 x 1481.76 um, fixed in the floorplan script | 20259b8, flow-68 |
@@ -88,7 +88,7 @@ commit 21c2b3c, with the swap and final stages run again.
 | release read latency | at most 4 cycles | 4 on the RTL and on the final netlist | b303646, flow-67 (sign-off bench and gate-level bench) |
 | sustained writes and reads, bank conflicts included | 1000 and 1000 per 1000 cycles | 1000 and 1000 on the RTL and on the final netlist; 244 bank conflicts per 1000 cycles on the RTL before the straggler changes (`make throughput`) | b303646, flow-67 (sign-off bench and gate-level bench); f8819f6, `make throughput` |
 | withdrawn 1024x64 shape | unreachable from the flow | a design naming it fails synthesis (`make check-withdrawn`) | 25ea16b, `make ci` |
-| sign-off | SIGNOFF PASS | not signed off: the whole `make signoff` of run flow-67 had not ended when this was written (its antenna check fails on `net44099`, which run flow-68 repairs), SIGNOFF PARTIAL with 12 checks passed on run flow-68 (slack and electrical open); slack (setup), electrical (one clock buffer's fanout) and the GDS antenna row open in `signoff/pending`; of the own checks, `make check-antenna-gds` fails on run flow-68 (one net at 209.2), and on run flow-65 `make check-clocks` failed on core_clk skew while the scan shift simulation and the four-state run passed | b303646, flow-67; 20259b8, flow-68 |
+| sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL with 26 checks passed on run flow-67 (the whole `make signoff`; antenna failed on `net44099`, which run flow-68 repairs, slack and electrical open), SIGNOFF PARTIAL with 12 checks passed on run flow-68 (slack and electrical open); slack (setup), electrical (one clock buffer's fanout) and the GDS antenna row open in `signoff/pending`; of the own checks, `make check-antenna-gds` fails on run flow-68 (one net at 209.2), and on run flow-65 `make check-clocks` failed on core_clk skew while the scan shift simulation and the four-state run passed | b303646, flow-67; 20259b8, flow-68 |
 
 The bench figures come from `signoff run signoff/evb.toml --only bench`,
 which runs the bench runs of `design.json` on the RTL.
