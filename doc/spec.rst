@@ -1094,21 +1094,20 @@ list.
 On run flow-68 the worst setup path runs from ``u_lookup.desc_state[43]``
 into the status clock gate of descriptor 44, and sign-off's report shows
 three more status gate enables and the drop counter among the worst
-``core_clk`` endpoints. On run flow-64, the same RTL without the SRAM
-diodes and with other routes, the worst were the appends' page counts and
-descriptor fields, behind a few small cells on long wires that the repair
-on the global routes left (a ``nand2_1`` on 145 fF). The failing endpoints
-of run flow-68 were not read beyond sign-off's report.
+``core_clk`` endpoints. The failing endpoints were not read beyond
+sign-off's report.
 
-The clock divider's flop lies beside the early tree buffer that clocks it,
-880 um from the clock mux that it drives, so its output carries 216 fF and
-takes 1.25 ns at the slow corner. Without the swap stage (run flow-63)
-``reg_clk`` reached the register block 0.96 ns after the ``core_clk``
-register mean, and the scan hops from the track stage into the register
-block missed hold at the slow and typical corners. The flow's swap stage
-after routing gives that flop, and the drivers of pins over their slew or
-capacitance limit, the next drive, which brought ``reg_clk`` to 0.50 ns
-after the mean on run flow-64 and 0.38 ns on run flow-65, and meets hold.
+The clock divider's flop is placed beside the early tree buffer that clocks
+it, far from the clock mux that it drives, so ``reg_clk`` reaches the
+register block after the ``core_clk`` mean rather than on it (table above).
+The swap stage after routing gives that flop the next drive, and the
+drivers of pins over their slew or capacitance limit likewise, which keeps
+the scan hops from the track stage into the register block within hold.
+
+Every stage estimates wires with figures fitted to sign-off's extraction
+of a routed block (``flow/fit_wire_rc.py`` writes ``flow/wire_rc.tcl``
+from run flow-50's routed DEF and slow-corner SPEF), which give Metal5
+0.218 fF/um and Metal2 to Metal4 0.18 to 0.23 fF/um.
 
 The SRAMs' antenna diodes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1125,26 +1124,6 @@ reaches their edge and a cell against it breaks NW.b1; that moved 780 of
 the pin diodes by up to 7.2 um. ``make check-antenna-gds`` runs the kit's
 antenna deck in a strict form on the final GDS to see what sign-off's check
 does not.
-
-Up to run flow-50 the flow estimated wires with the platform's figures, which
-give Metal5 0.086 fF/um. Sign-off's extraction gives 0.218 fF/um there and
-0.18 to 0.23 fF/um on Metal2 to Metal4, so the routed nets carried 1.66 times
-the capacitance that the repair on the global routes had seen, although they
-were no longer than their global routes. That run ended the global-route
-stage at -1.31 ns and the routed block at -3.65 ns. The flow now uses
-figures fitted to the extraction of a routed block (``flow/fit_wire_rc.py``
-writes ``flow/wire_rc.tcl``). On run flow-54 the extracted capacitance of the
-long nets was within 1% of the estimate.
-
-On run flow-54 the bank queues and capture registers of banks 0 and 1 were
-placed in the south band at x 1,500 to 1,700 um, more than 800 um from their
-banks, so each bank's data-in, address and data-out nets ran that far. A few
-of them, rerouted after the repair on the global routes, went round the
-banks and gave the slew misses on bank 1's data-in pins. Run flow-58 misses
-the SRAM pins' slew limit on 9 pins, at the link table's and bank 1's
-data-in. The router's last shorts lay on
-Metal5 over the banks until the route stage ran the router again in a
-session of its own (section Floorplan).
 
 Internal interfaces
 -------------------

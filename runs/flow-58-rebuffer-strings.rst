@@ -162,7 +162,7 @@ database 8 more, and ``make signoff`` (commit dc0daad) 2 h 13 min for
      - 1 net (ratio 430.76 against 200)
    * - slew and capacitance
      - 60 and 15 pins
-     - 9 and 2 pins
+     - 9 and 2 pins (the slew misses at the link table's and bank 1's data-in)
    * - clock slew at register pins (typical)
      - 151.46 ps at one pin, against 150
      - met
